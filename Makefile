@@ -15,13 +15,19 @@ export PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place check-floorplan FORCE
+.PHONY: platform synth floorplan place tree cts grt route final gds check-floorplan FORCE
 .SECONDARY:
 
 platform: $(PLATFORM_DIR)/removed.txt
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+tree: $(FLOW_DIR)/tree.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # CONTENT STAMPS
 
@@ -80,10 +86,40 @@ $(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(STAG
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/global_place.odb flow/place.tcl flow/picture.py flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
+$(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/place.odb flow/tree.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/tree.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/grt.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/route.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb flow/final.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 	$(OPENROAD) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 	grep -E "^[a-z_]+: " $(FLOW_DIR)/$*.log || true
+
+# GDS
+
+# The layer table is the seven-layer platform's, with LEF paths counted
+# from the folder of the DEF. The macro has no layout of its own, so its
+# cell stays empty in the stream.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/removed.txt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=poyang_rf -rd in_def=$(FLOW_DIR)/final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.tmp $@
 
 # CHECKS
 
@@ -99,6 +135,60 @@ model:
 
 x-after-reset:
 	tb/run_x_after_reset.sh build/x_after_reset
+
+# SIGN-OFF
+
+# Every stage to GDS, the project's own checks, and the sign-off command in
+# both modes at both corners. A failing own check stops nothing here, but
+# it must stand in signoff/pending under its own name, and a listed check
+# that passes must leave the list, so the last step compares the two. The
+# grid share and the bench figures read the sign-off report, so they run
+# after it.
+SIGNOFF_REPORT := build/signoff/poyang_rf/report.json
+OWN_CHECKS := x-after-reset floorplan scan-shift vt-mix utilization pin-sides gds-layers
+OWN_AFTER := grid-share bench-figures
+
+.PHONY: signoff own-checks own-after $(addprefix own-,$(OWN_CHECKS) $(OWN_AFTER))
+
+own-x-after-reset:
+	tb/run_x_after_reset.sh build/checks/x_after_reset
+own-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+own-scan-shift:
+	$(PYTHON_EXE) scripts/checks/scan_shift.py
+own-vt-mix:
+	$(OPENROAD) scripts/checks/vt_mix.tcl
+own-utilization:
+	$(OPENROAD) scripts/checks/utilization.tcl
+own-pin-sides:
+	$(OPENROAD) scripts/checks/pin_sides.tcl
+own-gds-layers:
+	$(PYTHON_EXE) scripts/checks/gds_layers.py
+own-grid-share:
+	drop=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_REPORT)'))['figures']['ir_drop_pct'])") && \
+		IR_DROP=$$drop $(OPENROAD) scripts/checks/grid_share.tcl
+own-bench-figures:
+	python3 scripts/checks/bench_figures.py $(SIGNOFF_REPORT)
+
+define run_checks
+	for check in $(1); do \
+		if $(MAKE) -s own-$$check > build/checks/$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
+	done | tee -a build/checks/summary.txt
+endef
+
+own-checks: $(FLOW_DIR)/final.gds
+	rm -rf build/checks
+	mkdir -p build/checks
+	$(call run_checks,$(OWN_CHECKS))
+
+signoff: own-checks
+	$(SIGNOFF) --out build/signoff/poyang_rf
+	$(call run_checks,$(OWN_AFTER))
+	@status=0; while read result check; do \
+		listed=$$(grep -c "^$$check[[:space:]]" signoff/pending 2>/dev/null); \
+		if [ $$result = FAIL ] && [ "$$listed" = 0 ]; then echo "own check $$check failed and is not in signoff/pending"; status=1; fi; \
+		if [ $$result = PASS ] && [ "$$listed" != 0 ]; then echo "own check $$check passes but stands in signoff/pending"; status=1; fi; \
+	done < build/checks/summary.txt; exit $$status
 
 # CONTINUOUS INTEGRATION
 

@@ -80,8 +80,15 @@ set_input_delay {*}$core -max 500 [get_ports presetn]
 
 # scan_en is held low in functional operation, so the scan inputs of the
 # flops and the test pins of the clock gates carry no functional path. The
-# shift mode times them with scan_en held high.
-set_case_analysis 0 [get_ports scan_en]
+# shift mode times them with scan_en held high. The layout flow leaves it
+# free instead, so that one set of passes repairs hold on the shift paths too.
+if {![info exists ::scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en settles for many cycles around a shift, so the layout flow
+    # does not size its tree for one core period.
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # CROSSINGS
 

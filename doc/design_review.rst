@@ -102,7 +102,7 @@ fix.
      - minor
      - The macro clock pins are tapped at least 60 ps ahead of the request
        and stage registers at the fast corner.
-     - clock tree run (not yet made)
+     - clock tree stage, lead printed in each run record
    * - B3
      - About 1,280 horizontal wires cross the middle of each half, more than
        M4 and M6 give in a 30 um band.
@@ -135,3 +135,34 @@ fix.
        late. The workload is a loop of sixteen instructions, for which the
        model gives 92% and 93%. The sensitivity is stated in the plan.
      - ``workload``, reference model
+   * - R1
+     - A load to ``r1`` is outstanding when ``rst_n`` is asserted. After the
+       reset a new load to ``r1`` raises the count to one, the old return
+       then arrives, is written and clears the count, and a reader of
+       ``r1`` passes the check with stale data.
+     - serious
+     - The specification now requires the lanes and the load/store unit to
+       drop every instruction dispatched before E1, so that no return or
+       write-back of one arrives after the release. The bench enforces it at
+       the ports.
+     - ``reset_pending``
+   * - R2
+     - ``rst_n`` falls just before an edge. The logic reset flop samples it
+       at that edge and ``lr_ready``'s flop one edge later, so a load return
+       is accepted while the logic behind the port is already in reset.
+       Either flop can also go metastable, and the timer does not see it.
+     - serious
+     - Two plain flops in each domain take the asynchronous assertion in.
+       Ready and every synchronous reset follow the second only, so E1 is
+       now the third edge after assertion and the ready outputs rise at the
+       seventh after release.
+     - ``reset``, ``reset_edge``
+   * - R3
+     - A load of four registers adds four to the count, but the dispatch
+       port carried only load or not. A load/store unit that returns one
+       register leaves the count at three and blocks the warp's group for
+       good.
+     - serious
+     - ``dsp_kind`` is three bits and repeats ``dkind``, so the load/store
+       unit returns exactly the number of registers that was counted.
+     - every run (dispatch fields are checked)

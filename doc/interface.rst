@@ -93,7 +93,7 @@ which are synchronous to ``pclk``, and ``rst_n``, which is asynchronous.
      - an instruction is dispatched to the lanes in this cycle
    * - ``dsp_warp``, ``dsp_dst``, ``dsp_kind``
      - out
-     - 3, 6, 2
+     - 3, 6, 3
      - warp, destination register and destination kind
    * - ``dsp_info``
      - out
@@ -302,8 +302,11 @@ Dispatch port
 -------------
 
 When ``dsp_valid`` is high, ``dsp_warp``, ``dsp_dst`` and ``dsp_info`` carry
-the instruction's fields and ``dsp_kind`` gives ``00`` none, ``01``
-write-back or ``10`` load. ``dsp_src_a``, ``dsp_src_b`` and ``dsp_src_c`` carry
+the instruction's fields and ``dsp_kind`` repeats ``dkind``: ``000`` none,
+``001`` write-back or ``1nn`` load of nn+1 registers. The reserved codes
+``010`` and ``011`` go out as ``000`` and ``001``. The load/store unit takes
+the number of registers from ``dsp_kind`` and returns exactly that many, so
+its count and the block's outstanding count agree. ``dsp_src_a``, ``dsp_src_b`` and ``dsp_src_c`` carry
 the operands of the sources that the instruction has. An operand port that the
 instruction does not use keeps the value that it last carried. Every
 ``dsp_*`` output other than ``dsp_valid`` keeps its value while ``dsp_valid``
@@ -422,17 +425,19 @@ a read without error, and keeps its value otherwise. It is zero after
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchronizer in
-its own domain. Edge E1 is the first edge of the domain's clock after the reset
-is asserted.
+Each reset asserts asynchronously and is taken into its own domain by a
+synchronizer, both when it is asserted and when it is released, so that every
+flop behind it sees it at the same edge. Edge E1 is the third edge of the
+domain's clock after the reset is asserted. An assertion close to an edge may
+add one edge through the synchronizer.
 
 - The ready outputs (``iss_ready``, ``lr_ready``, or ``apb_pready``) are
   low from E1, and ``dsp_valid`` is low from E1.
 - The logic behind them is reset at every edge from E2 while the reset is
   asserted.
-- After the reset is released, the ready outputs rise at the fifth edge of
+- After the reset is released, the ready outputs rise at the seventh edge of
   the domain's clock, and the write-back port is open from the same edge, so
-  the first transfer can be accepted at the sixth edge. A release close to an
+  the first transfer can be accepted at the eighth edge. A release close to an
   edge may add one edge through the synchronizer.
 
 ``rst_n`` discards:
@@ -444,6 +449,13 @@ is asserted.
   accepted at E1; whether one that was waiting at E1 is written is free;
 - the outstanding counts, read groups, ``CTRL``, ``STATUS`` and the counters,
   which take their reset values.
+
+The block forgets the loads outstanding at a core reset, and the write-back
+port has no ready. The lanes and the load/store unit must therefore drop
+every instruction dispatched before E1, so that none of its write-backs or
+load returns reaches the block after ``rst_n`` is released. A late load
+return would otherwise be written over a register that a load issued after
+the reset still has to fill, and take that load's count.
 
 Register contents survive ``rst_n``. While the core is in reset, a core
 register access ends at once with ``PSLVERR``, and one that was waiting for

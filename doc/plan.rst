@@ -89,11 +89,21 @@ Clocks and resets
 
 The only crossings are the request, the acknowledge and the core-open level
 through two-flop synchronizers, and the address, data and read data that
-they qualify. Each reset is asserted asynchronously into the two flops of
-``rf_reset_sync``, the only flops with an asynchronous reset, because no
-ASAP7 scan flop has one. Every other flop takes a synchronous reset one edge
-later, and the ready flops take ``open_next``, which keeps them low for two
-edges after the logic leaves reset.
+they qualify. Each reset is asserted asynchronously into the first two flops
+of ``rf_reset_sync``, the only flops with an asynchronous reset, because no
+ASAP7 scan flop has one. Their output changes at any time when the reset
+asserts, so two plain flops bring it into the domain before anything else
+samples it. The ready flops and the synchronous reset of every other flop
+follow the last of them, so the ready outputs fall one edge before the logic
+is reset however close the assertion comes to an edge. The ready flops take
+``open_next``, which keeps them low for two edges after the logic leaves
+reset. The two plain flops add two edges to assertion and release, which
+the specification's edge count includes.
+
+Write data reach the macros through one AND-OR cell per bit, selected by a
+pair of flops for each 32-bit lane slice. One pair for the whole bank put a
+512-load net of about 850 ps into stage W once the macros were clocked ahead
+of the registers.
 
 Clock gates are ICG cells, one for each 32-bit lane slice of each collector
 operand, of each dispatch operand and of the two write stage registers.
@@ -104,9 +114,9 @@ Scan
 
 Full scan of both domains, with 16 chains on ``clk`` and one on ``pclk``, no
 chain longer than 700 flops, stitched by location after global placement. The
-four reset synchronizer flops stay out of the chains. ASAP7 scan flops have
-only an inverted output, so each chain inverts at every stage, and the
-shift simulation accounts for it.
+eight reset synchronizer flops (four in each domain) stay out of the chains.
+ASAP7 scan flops have only an inverted output, so each chain inverts at
+every stage, and the shift simulation accounts for it.
 
 Floorplan
 ---------

@@ -50,7 +50,7 @@ proc bus_bits {name width} {
 # BOTTOM EDGE, M5
 
 # Dispatch and write-back control at the west end, under the west arm.
-set control [concat dsp_valid [bus_bits dsp_warp 3] [bus_bits dsp_dst 6] [bus_bits dsp_kind 2] \
+set control [concat dsp_valid [bus_bits dsp_warp 3] [bus_bits dsp_dst 6] [bus_bits dsp_kind 3] \
     [bus_bits dsp_info 32] wb_valid [bus_bits wb_warp 3] [bus_bits wb_reg 6]]
 set x 1.5
 foreach name $control {

@@ -56,7 +56,7 @@ set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_
 $root setLocation [expr {[$pin_box xMax] + 500}] [$pin_box yMin]
 $root setPlacementStatus PLACED
 set port_net [$scan_en_port getNet]
-set scan_en [odb::dbNet_create $block scan_en_root]
+set scan_en [odb::dbNet_create $block scan_en_root_out]
 set loads [lmap iterm [$port_net getITerms] {iterm_location $iterm}]
 foreach item $loads {
     [lindex $item 0] disconnect
@@ -75,7 +75,7 @@ while {[llength $loads] > 8 && $level < [llength $levels]} {
     foreach group [split_groups $loads $limit] {
         set name "scan_en_tree_${level}_[incr count]"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
         $buffer setLocation $x $y

@@ -18,12 +18,14 @@ if {$scan_en eq "NULL"} {
 # scan_replace fails on this kit, so every positive- or negative-edge flop
 # without an asynchronous reset is rebuilt here as the SDFH or SDFL of the
 # same drive and Vt. Both have only QN, like the flops they replace. The
-# reset synchronizer flops are DFFASRHQN and stay as they are.
+# reset synchronizers stay out of the chains: their first two flops are
+# DFFASRHQN, and the two plain flops that bring the assertion into the
+# domain would otherwise let a chain end on a synchronizer's first stage.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFFASR* $master]} {
+    if {[string match DFFASR* $master] || [regexp {^u_(core|apb)_reset\.seen_} [$inst getName]]} {
         lappend kept [$inst getName]
         continue
     }
@@ -49,8 +51,8 @@ puts "scan: $swapped flops swapped to scan flops, [llength $kept] kept out of th
 foreach name [lsort $kept] {
     puts "scan: kept $name"
 }
-if {[llength $kept] != 4} {
-    error "scan: expected the four reset synchronizer flops outside the chains"
+if {[llength $kept] != 8} {
+    error "scan: expected the eight reset synchronizer flops outside the chains"
 }
 
 write_stage scan

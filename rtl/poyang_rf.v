@@ -30,7 +30,7 @@ module poyang_rf #(
     output         dsp_valid,
     output [2:0]   dsp_warp,
     output [5:0]   dsp_dst,
-    output [1:0]   dsp_kind,
+    output [2:0]   dsp_kind,
     output [31:0]  dsp_info,
     output [511:0] dsp_src_a,
     output [511:0] dsp_src_b,
@@ -91,7 +91,7 @@ module poyang_rf #(
     wire [31:0] head_info;
     wire [2:0]  head_warp;
     wire [5:0]  head_dst;
-    wire [1:0]  head_kind;
+    wire [2:0]  head_kind;
     wire [1:0]  head_extra;
     wire [2:0]  head_used;
     wire [2:0]  head_lead;
@@ -214,7 +214,7 @@ module poyang_rf #(
     wire [NUM_COLLECTORS-1:0]   ctl_cid;
     wire [2:0]                  ctl_warp;
     wire [5:0]                  ctl_dst;
-    wire [1:0]                  ctl_kind;
+    wire [2:0]                  ctl_kind;
     wire [31:0]                 ctl_info;
     wire [2:0]                  ctl_used;
 

@@ -36,9 +36,27 @@ module rf_bank (
     end
 
     // WRITE DATA
-    // two select flops keep the data select to one AND-OR cell per bit
+    // Each 32-bit lane slice has its own pair of select flops, so that no
+    // select net fans out to more than 32 AND-OR cells. The copies carry
+    // keep, because synthesis otherwise merges them back into one pair.
     wire         we = write_wb | write_lr;
-    wire [511:0] wdata = ({512{write_wb}} & wb_data) | ({512{write_lr}} & lr_data);
+    wire [511:0] wdata;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 16; slice = slice + 1) begin : g_slice
+            (* keep *) reg select_wb;
+            (* keep *) reg select_lr;
+
+            (* keep *) always @(posedge clk) begin
+                select_wb <= req_wb & ~logic_rst;
+                select_lr <= req_lr & ~logic_rst;
+            end
+
+            assign wdata[32*slice +: 32] = ({32{select_wb}} & wb_data[32*slice +: 32]) |
+                                           ({32{select_lr}} & lr_data[32*slice +: 32]);
+        end
+    endgenerate
 
     // MACROS
     rf_sram_64x256 u_sram_lo (

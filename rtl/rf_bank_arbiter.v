@@ -10,7 +10,7 @@ module rf_bank_arbiter #(
     input      [31:0]               head_info,
     input      [2:0]                head_warp,
     input      [5:0]                head_dst,
-    input      [1:0]                head_kind,
+    input      [2:0]                head_kind,
     input      [2:0]                head_used,
     input      [2:0]                head_lead,
     input      [2:0]                head_follow,
@@ -46,7 +46,7 @@ module rf_bank_arbiter #(
     output reg [NUM_COLLECTORS-1:0] ctl_cid,
     output reg [2:0]                ctl_warp,
     output reg [5:0]                ctl_dst,
-    output reg [1:0]                ctl_kind,
+    output reg [2:0]                ctl_kind,
     output reg [31:0]               ctl_info,
     output reg [2:0]                ctl_used
 );
@@ -57,7 +57,7 @@ module rf_bank_arbiter #(
     reg [31:0]               bound_info;
     reg [2:0]                bound_warp;
     reg [5:0]                bound_dst;
-    reg [1:0]                bound_kind;
+    reg [2:0]                bound_kind;
     reg [2:0]                bound_used;
     reg [2:0]                bound_follow;
     reg [2:0]                bound_conflict;
@@ -206,7 +206,7 @@ module rf_bank_arbiter #(
     reg [31:0]               stage_info;
     reg [2:0]                stage_warp;
     reg [5:0]                stage_dst;
-    reg [1:0]                stage_kind;
+    reg [2:0]                stage_kind;
     reg [2:0]                stage_used;
 
     always @(posedge clk) begin

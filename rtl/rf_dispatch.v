@@ -11,7 +11,7 @@ module rf_dispatch #(
     input      [NUM_COLLECTORS-1:0]   ctl_cid,
     input      [2:0]                  ctl_warp,
     input      [5:0]                  ctl_dst,
-    input      [1:0]                  ctl_kind,
+    input      [2:0]                  ctl_kind,
     input      [31:0]                 ctl_info,
     input      [2:0]                  ctl_used,
     input      [1536*NUM_COLLECTORS-1:0] operands,
@@ -19,7 +19,7 @@ module rf_dispatch #(
     output reg                        dsp_valid,
     output reg [2:0]                  dsp_warp,
     output reg [5:0]                  dsp_dst,
-    output reg [1:0]                  dsp_kind,
+    output reg [2:0]                  dsp_kind,
     output reg [31:0]                 dsp_info,
     output     [511:0]                dsp_src_a,
     output     [511:0]                dsp_src_b,
@@ -37,7 +37,7 @@ module rf_dispatch #(
         if (logic_rst) begin
             dsp_warp <= 3'd0;
             dsp_dst <= 6'd0;
-            dsp_kind <= 2'd0;
+            dsp_kind <= 3'd0;
             dsp_info <= 32'd0;
         end else if (dispatch) begin
             dsp_warp <= ctl_warp;

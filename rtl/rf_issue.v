@@ -21,7 +21,7 @@ module rf_issue (
     output     [31:0] head_info,
     output     [2:0]  head_warp,
     output     [5:0]  head_dst,
-    output     [1:0]  head_kind,       // {load, write-back}
+    output     [2:0]  head_kind,       // dkind, with reserved codes cleared
     output     [1:0]  head_extra,      // registers of a load minus one
     output     [2:0]  head_used,       // operand ports c, b, a
     output     [2:0]  head_lead,       // ports that issue their own read
@@ -82,15 +82,17 @@ module rf_issue (
         end
     endgenerate
 
-    wire [88:0] entry = {op_info, op_warp, op_dst, op_load, op_write_back,
+    wire [2:0] op_kind = op_load ? op_dkind : {2'b00, op_write_back};
+
+    wire [89:0] entry = {op_info, op_warp, op_dst, op_kind,
                          op_used, op_lead, op_follow, op_conflict,
                          op_bank_c, op_bank_b, op_bank_a, op_src_c[5:3], op_src_b[5:3], op_src_a[5:3],
                          op_src_a[0]};
     wire [33:0] check = {op_dkind[1:0], op_mask, op_target};
 
     // BUFFER
-    reg [88:0]  slot_0;
-    reg [88:0]  slot_1;
+    reg [89:0]  slot_0;
+    reg [89:0]  slot_1;
     reg [33:0]  check_0;
     reg [33:0]  check_1;
     reg         write_ptr;
@@ -132,7 +134,7 @@ module rf_issue (
     end
 
     // HEAD
-    wire [88:0] head = read_ptr ? slot_1 : slot_0;
+    wire [89:0] head = read_ptr ? slot_1 : slot_0;
 
     assign {head_info, head_warp, head_dst, head_kind,
             head_used, head_lead, head_follow, head_conflict,

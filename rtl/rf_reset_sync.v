@@ -10,6 +10,8 @@ module rf_reset_sync (
 
   reg stage1;
   reg stage2;
+  reg seen_meta;
+  reg seen_sync;
   reg logic_rst_q;
   reg logic_rst_d;
   reg port_open_q;
@@ -27,7 +29,16 @@ module rf_reset_sync (
     end
   end
 
-  wire seen = ~stage2;  // reset asserted, or not yet released
+  // ASSERTION SYNCHRONIZER
+  // stage2 falls at any time when the reset asserts, so two plain flops take
+  // it into the domain before any ready or reset flop samples it. Ready and
+  // logic reset then follow one registered signal and always fall in order.
+  always @(posedge clk) begin
+    seen_meta <= ~stage2;
+    seen_sync <= seen_meta;
+  end
+
+  wire seen = seen_sync;  // reset asserted, or not yet released
 
   // LOGIC RESET AND PORT OPENING
   always @(posedge clk) begin

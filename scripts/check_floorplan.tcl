@@ -267,7 +267,7 @@ foreach inst [$block getInsts] {
         lappend other_flops [$inst getName]
     }
 }
-judge non_scan_flops [expr {[llength $other_flops] == 4 && [llength [lsearch -all -inline -not -regexp $other_flops {u_(core|apb)_reset\.stage[12]}]] == 0}] \
+judge non_scan_flops [expr {[llength $other_flops] == 8 && [llength [lsearch -all -inline -not -regexp $other_flops {u_(core|apb)_reset\.(stage[12]|seen_(meta|sync))}]] == 0}] \
     "flops outside the chains: $other_flops"
 
 set faults {}

@@ -1,0 +1,140 @@
+source [file dirname [info script]]/load.tcl
+read_stage tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Names from the database escape their brackets, names from the timer
+# don't, so both forms are tried.
+proc find_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "cts: no pin $name"
+    }
+    return $pin
+}
+
+proc pin_arrival {pin corner} {
+    set vertex [lindex [[find_pin $pin] vertices] 0]
+    set best ""
+    set paths [$vertex path_iterator rise min]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+            set time [$path arrival]
+            if {$best eq "" || $time < $best} { set best $time }
+        }
+    }
+    $paths finish
+    if {$best eq ""} { return "" }
+    return [expr {$best * 1e12}]
+}
+
+# clock pin arrivals of the flops whose names match a pattern
+proc flop_arrivals {pattern corner} {
+    set times {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        if {[catch {pin_arrival "[string map {\\ {}} [$inst getName]]/CLK" $corner} time]} continue
+        if {$time ne ""} { lappend times $time }
+    }
+    return $times
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# TIMING REPAIR
+
+# The SDC was read with the tree built, so the port budgets count from the
+# tree's mean arrival at every corner.
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_stage cts
+
+# REPORTS
+
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match "hold*" [$inst getName]]} { incr hold_buffers }
+}
+
+proc group_slack {group side corner} {
+    set path [lindex [find_timing_paths -path_group $group -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} { return nan }
+    return [get_property $path slack]
+}
+
+# clock arrivals at the fast corner
+proc spread {times} {
+    set times [lsearch -all -inline -not -exact $times ""]
+    if {![llength $times]} { return "none" }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [format "min %.0f mean %.0f max %.0f ps over %d" [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+proc cell_arrivals {names corner} {
+    set times {}
+    foreach name $names {
+        if {[catch {pin_arrival "$name/CLK" $corner} time]} continue
+        if {$time ne ""} { lappend times $time }
+    }
+    return $times
+}
+
+set all_clk [flop_arrivals {.} fast]
+set requests [flop_arrivals {^g_bank.*\.u_bank\.} fast]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [pin_arrival "[string map {\\ {}} [$inst getName]]/clk" fast]
+    }
+}
+# registers at the ends of the port paths
+proc port_registers {side ports} {
+    set cells {}
+    foreach path [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1] {
+        set pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return [dict keys $cells]
+}
+set iss_regs [cell_arrivals [port_registers -from [get_ports iss_*]] fast]
+set dsp_regs [cell_arrivals [port_registers -to [get_ports dsp_*]] fast]
+
+set summary [open $reports/cts_summary.txt w]
+foreach line [list \
+    "clock pins at the fast corner: [spread $all_clk]" \
+    "bank request registers at the fast corner: [spread $requests]" \
+    "macro clock pins at the fast corner: [spread $macros]" \
+    "issue port registers at the fast corner: [spread $iss_regs]" \
+    "dispatch port registers at the fast corner: [spread $dsp_regs]" \
+    "hold buffers $hold_buffers" \
+    [format "worst setup slack at the slow corner: clk %.1f ps, pclk %.1f ps" [group_slack clk max slow] [group_slack pclk max slow]] \
+    [format "worst hold slack at the fast corner: clk %.1f ps, pclk %.1f ps" [group_slack clk min fast] [group_slack pclk min fast]] \
+    [format "worst hold slack at the slow corner: clk %.1f ps" [group_slack clk min slow]]] {
+    puts $summary $line
+    puts "cts: $line"
+}
+close $summary
+report_clock_skew > $reports/cts_skew.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $reports/cts_hold_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports/cts_setup_endpoints.txt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 > $reports/cts_setup_path.txt

@@ -1,0 +1,53 @@
+source [file dirname [info script]]/load.tcl
+read_stage route
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# FILL
+
+# The kit's fillers carry only rails, so they go in after routing.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# RESULTS
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v -remove_cells [find_physical_only_masters]
+write_verilog $flow_dir/final_power.v -include_pwr_gnd -remove_cells [find_physical_only_masters]
+
+# TIMING WITH EXTRACTED PARASITICS
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/final.spef
+}
+set_propagated_clock [all_clocks]
+
+proc group_slack {group side corner} {
+    set path [lindex [find_timing_paths -path_group $group -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} { return nan }
+    return [get_property $path slack]
+}
+set summary [open $reports/final_summary.txt w]
+foreach line [list \
+    [format "worst setup slack at the slow corner: clk %.1f ps, pclk %.1f ps" [group_slack clk max slow] [group_slack pclk max slow]] \
+    [format "worst hold slack at the fast corner: clk %.1f ps, pclk %.1f ps" [group_slack clk min fast] [group_slack pclk min fast]] \
+    [format "worst hold slack at the slow corner: clk %.1f ps" [group_slack clk min slow]] \
+    [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]] {
+    puts $summary $line
+    puts "final: $line"
+}
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/final_setup_endpoints.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/final_hold_endpoints.txt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 > $reports/final_setup_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

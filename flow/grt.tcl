@@ -1,0 +1,82 @@
+source [file dirname [info script]]/load.tcl
+read_stage cts
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+
+# The read data leave the macros sideways on M4 and spread along the
+# datapath band on M2, M4 and M6, where a quarter held back on every layer
+# left some 2,300 overflows in the channels and the band. The upper layers,
+# at 10 to 30% use, keep a tenth, and M2 and M3 keep more for pin access.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
+pin_access
+set congestion $reports/grt_congestion.rpt
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose} message]} {
+    write_db $flow_dir/grt_failed.odb
+    error "grt: $message"
+}
+
+# REPAIR
+
+# Each repair moves cells, so the nets that they touch are routed again
+# before the next estimate.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# ANTENNAS
+
+# The kit's technology LEF states no antenna rule, so this finds nothing
+# today. It stays in so that a rule added to the LEF is repaired.
+repair_antennas -iterations 3
+check_antennas -report_file $reports/grt_antennas.txt
+check_placement -verbose
+
+# REPORTS
+
+estimate_parasitics -global_routing
+proc group_slack {group side corner} {
+    set path [lindex [find_timing_paths -path_group $group -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} { return nan }
+    return [get_property $path slack]
+}
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match "hold*" [$inst getName]]} { incr hold_buffers }
+}
+set summary [open $reports/grt_summary.txt w]
+foreach line [list \
+    [format "worst setup slack at the slow corner: clk %.1f ps, pclk %.1f ps" [group_slack clk max slow] [group_slack pclk max slow]] \
+    [format "worst hold slack at the fast corner: clk %.1f ps, pclk %.1f ps" [group_slack clk min fast] [group_slack pclk min fast]] \
+    [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    "hold buffers $hold_buffers"] {
+    puts $summary $line
+    puts "grt: $line"
+}
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports/grt_setup_endpoints.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $reports/grt_hold_endpoints.txt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 > $reports/grt_setup_path.txt
+
+# The routing congestion map, one line per tile
+if {[catch {gui::dump_heatmap Routing $reports/grt_congestion_map.csv} message]} {
+    puts "grt: no congestion map: $message"
+}
+
+write_stage grt

@@ -1,0 +1,214 @@
+source [file dirname [info script]]/load.tcl
+read_stage place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# The kit's clock wire estimate is nearly three times M5's resistance, and
+# the tree runs on M5 and above.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+
+# The tree builder puts the macros on a tree of their own and balances them
+# against the registers coarsely. They are taken off the clock before the
+# tree is built and hung on it afterwards, ahead of their request registers.
+set clk_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$clk_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+puts "tree: [llength $macro_pins] macro clock pins taken off the tree"
+
+# CLOCK TREE
+
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -balance_levels -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[info exists ::env(CTS_TREE_DB)]} {
+    write_db $::env(CTS_TREE_DB)
+}
+
+# MACRO CLOCK
+
+# The macros of a pair face each other across their channel, where both
+# clock pins lie. Each channel gets one BUFx12f for its four macros, and a
+# BUFx12f repeater at each channel carries the clock along the field from
+# the clock port, so the macro clock skips the register tree. The register
+# tree then gets BUFx24 stages after the port until every macro leads the
+# bank request registers by at least 60 ps at the fast corner.
+
+# Names from the database escape their brackets, names from the timer
+# don't, so both forms are tried.
+proc find_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "tree: no pin $name"
+    }
+    return $pin
+}
+
+proc pin_arrival {pin corner} {
+    set vertex [lindex [[find_pin $pin] vertices] 0]
+    set best ""
+    set paths [$vertex path_iterator rise min]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+            set time [$path arrival]
+            if {$best eq "" || $time < $best} { set best $time }
+        }
+    }
+    $paths finish
+    if {$best eq ""} { return "" }
+    return [expr {$best * 1e12}]
+}
+
+# clock pin arrivals of the flops whose names match a pattern
+proc flop_arrivals {pattern corner} {
+    set times {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set time [pin_arrival "[$inst getName]/CLK" $corner]
+        if {$time ne ""} { lappend times $time }
+    }
+    return $times
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc centre {iterms axis} {
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    return [expr {round([mean [lmap iterm $iterms {
+        set box [$iterm getBBox]
+        expr {$index ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}
+    }]])}]
+}
+
+# columns of clock pins, one for each channel, from the port side
+set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set columns {}
+foreach iterm $macro_pins {
+    set x [centre [list $iterm] x]
+    set found -1
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+        if {abs([lindex $columns $index 0] - $x) < 40 * $dbu} { set found $index }
+    }
+    if {$found < 0} {
+        lappend columns [list $x [list $iterm]]
+    } else {
+        lassign [lindex $columns $found] column_x members
+        lset columns $found [list $column_x [concat $members [list $iterm]]]
+    }
+}
+set columns [lsort -integer -index 0 $columns]
+puts "tree: [llength $columns] channel columns of macro clock pins"
+
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+proc add_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+set feed $clk_net
+set index 0
+foreach column $columns {
+    lassign $column column_x members
+    set x [centre $members x]
+    set y [centre $members y]
+    set feed [add_buffer "macro_clock_spine_$index" $buffer_master [expr {$x + 2 * $dbu}] $y $feed]
+    set net [add_buffer "macro_clock_$index" $buffer_master [expr {$x - 2 * $dbu}] $y $feed]
+    foreach iterm $members {
+        $iterm connect $net
+    }
+    incr index
+}
+
+# REGISTER TREE DELAY
+
+# The spine reaches the near columns first. Each round either holds back
+# by one BUFx12f stage every column that leads the latest by more than
+# 20 ps, or moves the port's other loads behind one more BUFx24
+# stage at the port, until every macro leads the request registers by
+# 60 ps. Early macros also launch early into the collectors, which would
+# otherwise need hold buffers there.
+set register_loads {}
+foreach iterm [$clk_net getITerms] {
+    if {![string match macro_clock_* [[$iterm getInst] getName]]} {
+        lappend register_loads $iterm
+    }
+}
+set delay_master [$db findMaster BUFx24_ASAP7_75t_L]
+set delay_input $clk_net
+set stages 0
+set holds 0
+for {set round 0} {$round < 20} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::find_timing
+    set registers [flop_arrivals {^g_bank.*\.u_bank\.} fast]
+    set column_times {}
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+        set members [lindex $columns $index 1]
+        lappend column_times [tcl::mathfunc::max {*}[lmap iterm $members {pin_arrival "[[$iterm getInst] getName]/clk" fast}]]
+    }
+    set latest [tcl::mathfunc::max {*}$column_times]
+    set earliest [tcl::mathfunc::min {*}$column_times]
+    set lead [expr {[tcl::mathfunc::min {*}$registers] - $latest}]
+    puts [format "tree: round %d: macro columns at %s ps, request registers at %.0f to %.0f ps, lead %.0f ps" \
+        $round [join [lmap time $column_times {format %.0f $time}] " "] \
+        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $lead]
+    if {$latest - $earliest > 20} {
+        for {set index 0} {$index < [llength $columns]} {incr index} {
+            if {$latest - [lindex $column_times $index] <= 20} continue
+            set column_buffer [$block findInst "macro_clock_$index"]
+            set input [$column_buffer findITerm A]
+            set net [$input getNet]
+            set box [$column_buffer getBBox]
+            $input disconnect
+            set held [add_buffer "macro_clock_hold_$holds" $buffer_master [$box xMin] [expr {[$box yMin] + 2 * $dbu}] $net]
+            $input connect $held
+            incr holds
+        }
+        continue
+    }
+    if {$lead >= 60} break
+    set stage_net [add_buffer "register_clock_delay_$stages" $delay_master \
+        [expr {[$port_box xMax] + (3 + 2 * $stages) * $dbu}] [$port_box yMin] $delay_input]
+    foreach iterm $register_loads {
+        $iterm disconnect
+        $iterm connect $stage_net
+    }
+    set delay_input $stage_net
+    incr stages
+}
+if {$lead < 60 || $latest - $earliest > 20} {
+    error "tree: the macro clock did not settle: lead [format %.0f $lead] ps, columns [format %.0f [expr {$latest - $earliest}]] ps apart"
+}
+global_connect
+
+write_stage tree
