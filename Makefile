@@ -128,13 +128,16 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 # MODEL AND BENCH
 
-.PHONY: model x-after-reset ci
+.PHONY: model x-after-reset one-collector ci
 
 model:
 	python3 model/rf_model.py --all
 
 x-after-reset:
 	tb/run_x_after_reset.sh build/x_after_reset
+
+one-collector:
+	tb/run_one_collector.sh build/one_collector
 
 # SIGN-OFF
 
@@ -192,14 +195,16 @@ signoff: own-checks
 
 # CONTINUOUS INTEGRATION
 
-# The lock, the RTL checks and the flow through global placement, with the
-# early constraint check on the placed database and the floorplan check.
+# The lock, the RTL checks, the bench with one collector and the flow
+# through global placement, with the early constraint check on the placed
+# database and the floorplan check.
 SIGNOFF := signoff run signoff/poyang_rf.toml -j $(THREADS)
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	python3 model/rf_model.py --selftest
 	$(MAKE) x-after-reset
+	$(MAKE) one-collector
 	$(MAKE) $(FLOW_DIR)/global_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/global_place.odb --out build/signoff/ci-early
 	PLACED_DB=$(FLOW_DIR)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -32,7 +32,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=issue", "+test=loads", "+test=apb", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=issue", "+test=loads", "+test=apb", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=bind_order", "+test=reset_pending", "+test=reset_edge"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rf_model.py",

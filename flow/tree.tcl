@@ -31,9 +31,12 @@ puts "tree: [llength $macro_pins] macro clock pins taken off the tree"
 # CLOCK TREE
 
 set_propagated_clock [all_clocks]
+# The tree's upper levels are placed for the whole core, so a level-four
+# buffer can sit 100 um from its leaves. Buffers every 40 um on those nets
+# keep the leaves' input slew sharp.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -balance_levels -apply_ndr none
+    -distance_between_buffers 40 -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[info exists ::env(CTS_TREE_DB)]} {

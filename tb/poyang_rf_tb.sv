@@ -26,7 +26,7 @@ module poyang_rf_tb;
   logic         dsp_valid;
   logic [2:0]   dsp_warp;
   logic [5:0]   dsp_dst;
-  logic [1:0]   dsp_kind;
+  logic [2:0]   dsp_kind;
   logic [31:0]  dsp_info;
   logic [511:0] dsp_src_a;
   logic [511:0] dsp_src_b;
@@ -110,6 +110,7 @@ module poyang_rf_tb;
     collectors = `RF_COLLECTORS;
 `endif
     void'($value$plusargs("collectors=%d", collectors));
+    keep_stale_loads = $test$plusargs("keep_stale_loads");
     rng_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'h9E37_79B9_7F4A_7C15;
     rng_state = (rng_state ^ (rng_state >> 30)) * 64'hBF58_476D_1CE4_E5B9;
     rng_state = (rng_state ^ (rng_state >> 27)) * 64'h94D0_49BB_1331_11EB;
@@ -144,6 +145,10 @@ module poyang_rf_tb;
       "apb":      Tests::test_apb();
       "reset":    Tests::test_reset();
       "random":   Tests::test_random();
+      "bind_order": Tests::test_bind_order();
+      "reset_pending": Tests::test_reset_pending();
+      "reset_edge": Tests::test_reset_edge();
+      "count_long": Tests::test_count_long();
       default:    report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -62,14 +62,21 @@
   longint       apb_reset_edge = -10;
   int           apb_release_edges = 0;
   longint       apb_release_edge = -10;   // R1 of the last release
+  int           apb_assert_edges = 0;
   realtime      presetn_fall_time = 0.0;
   realtime      presetn_rise_time = -1.0;
   bit           presetn_fall_pending = 1'b0;
+  bit           presetn_fall_close = 1'b0;
   bit           apb_checks_on = 1'b0;
+  realtime      pclk_edge_time = 0.0;
+
+  always @(posedge pclk) pclk_edge_time = $realtime;
 
   always @(negedge presetn) begin
     presetn_fall_time = $realtime;
     presetn_fall_pending = 1'b1;
+    apb_assert_edges = 0;
+    presetn_fall_close = pclk_edge_time + pclk_period - $realtime <= CLOSE_FRACTION * pclk_period;
   end
 
   always @(posedge presetn) presetn_rise_time = $realtime;
@@ -285,14 +292,20 @@
     edge_time = $realtime - 0.25 * pclk_period;
     pclk_cycle++;
     first_edge = 1'b0;
+    // E1 may come one edge late after an assertion close to an edge. A
+    // pready still high at the third edge shows that it has.
     if (presetn_fall_pending && presetn_fall_time < edge_time) begin
-      presetn_fall_pending = 1'b0;
-      first_edge = 1'b1;
-      apb_phase = PHASE_RESET;
-      apb_reset_edge = pclk_cycle;
-      // The master leaves its transfer at E1 like a master with a synchronous
-      // reset, so the slave still sees it at that edge.
-      if (apb_state != APB_IDLE && !apb_ending) abort_transfer();
+      apb_assert_edges++;
+      if (apb_assert_edges == RESET_EDGE) first_edge = !(presetn_fall_close && apb_pready === 1'b1);
+      else if (apb_assert_edges > RESET_EDGE) first_edge = 1'b1;
+      if (first_edge) begin
+        presetn_fall_pending = 1'b0;
+        apb_phase = PHASE_RESET;
+        apb_reset_edge = pclk_cycle;
+        // The master leaves its transfer at E1 like a master with a
+        // synchronous reset, so the slave still sees it at that edge.
+        if (apb_state != APB_IDLE && !apb_ending) abort_transfer();
+      end
     end else if (apb_phase == PHASE_RESET) begin
       if (presetn === 1'b1 && presetn_rise_time < edge_time && presetn_rise_time > presetn_fall_time) begin
         apb_phase = PHASE_RELEASE;
@@ -302,7 +315,7 @@
       end
     end else if (apb_phase == PHASE_RELEASE) begin
       apb_release_edges++;
-      if (apb_release_edges == 5) apb_phase = PHASE_RUN;
+      if (apb_release_edges == OPEN_EDGE) apb_phase = PHASE_RUN;
     end
 
     // Master
@@ -317,15 +330,15 @@
       apb_state = APB_ACCESS;
       apb_penable = 1'b1;
     end
-    if (apb_state == APB_IDLE && apb_queue.size() > 0 && presetn === 1'b1 &&
-        (apb_phase == PHASE_RUN || apb_phase == PHASE_RELEASE && apb_release_edges >= 4)) begin
+    if (apb_state == APB_IDLE && apb_queue.size() > 0 &&
+        (apb_phase == PHASE_RUN || apb_phase == PHASE_RELEASE && apb_release_edges >= OPEN_EDGE - 1)) begin
       start_transfer();
     end
 
     // Checks
     access = apb_state == APB_ACCESS;
     if (access) apb_phases++;
-    if (apb_checks_on && !presetn_fall_pending) begin
+    if (apb_checks_on) begin
       if (!access && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
         report_error($sformatf("apb_pready %b apb_pslverr %b outside an access phase", apb_pready, apb_pslverr));
       if (access && apb_pready !== 1'b1 && apb_pslverr !== 1'b0)

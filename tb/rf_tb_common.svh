@@ -89,9 +89,9 @@
     return !op[60] && op[58];
   endfunction
 
-  function automatic logic [1:0] op_kind(logic [63:0] op);
+  function automatic logic [2:0] op_kind(logic [63:0] op);
     /* verilator no_inline_task */
-    return op[60] ? 2'b10 : {1'b0, op[58]};
+    return op[60] ? op[60:58] : {2'b00, op[58]};
   endfunction
 
   function automatic int bank_of(int number);

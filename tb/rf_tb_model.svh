@@ -34,12 +34,14 @@
     int           number;
     logic [511:0] data;
     longint       earliest;
+    int           origin;                 // core reset count when it was made
   } return_t;
 
   typedef struct {
     int           warp;
     int           number;
     logic [511:0] data;
+    int           origin;
   } write_t;
 
   // COUNTER INDICES
@@ -59,18 +61,31 @@
   localparam int PHASE_RESET = 1;
   localparam int PHASE_RELEASE = 2;
 
+  localparam int RESET_EDGE = 3;          // E1 counted from the assertion
+  localparam int OPEN_EDGE = 7;           // ready rises at this edge after the release
+  localparam real CLOSE_FRACTION = 0.1;   // of a period before an edge
+
   int           core_phase = PHASE_RESET;
+  int           core_epoch = 0;           // core resets seen so far
   longint       reset_edge = -10;        // E1 of the last core reset
+  longint       reset_edge_late = -10;   // last edge that may still be E1
   longint       release_edge = -10;      // R1 of the last release
   int           release_edges = 0;
+  int           assert_edges = 0;
   realtime      rst_fall_time = 0.0;
   realtime      rst_rise_time = -1.0;
   bit           rst_fall_pending = 1'b0;
+  bit           rst_fall_close = 1'b0;
   bit           core_checks_on = 1'b0;
+  realtime      clk_edge_time = 0.0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
 
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
     rst_fall_pending = 1'b1;
+    assert_edges = 0;
+    rst_fall_close = clk_edge_time + clk_period - $realtime <= CLOSE_FRACTION * clk_period;
   end
 
   always @(posedge rst_n) rst_rise_time = $realtime;
@@ -103,7 +118,7 @@
   bit           held_known = 1'b0;
   logic [2:0]   held_warp = '0;
   logic [5:0]   held_dst = '0;
-  logic [1:0]   held_kind = '0;
+  logic [2:0]   held_kind = '0;
   logic [31:0]  held_info = '0;
   logic [511:0] held_operand[3];
 
@@ -329,11 +344,15 @@
   endfunction
 
   // OUTPUT CHECKS
+  function automatic bit at_reset_edge();
+    return cycle >= reset_edge && cycle <= reset_edge_late;
+  endfunction
+
   function automatic logic [511:0] operand_port(int index);
     return index == 0 ? dsp_src_a : index == 1 ? dsp_src_b : dsp_src_c;
   endfunction
 
-  function automatic void check_outputs(bit skip);
+  function automatic void check_outputs();
     Instruction expected;
     bit running;
     logic [15:0] busy_wanted;
@@ -361,7 +380,7 @@
       lr_ready_seen[cycle] = lr_ready;
     end
 
-    if (!core_checks_on || skip) begin
+    if (!core_checks_on) begin
       held_warp = dsp_warp;
       held_dst = dsp_dst;
       held_kind = dsp_kind;
@@ -384,7 +403,7 @@
       busy_wanted[2 * w] = outstanding[w][0] != 0;
       busy_wanted[2 * w + 1] = outstanding[w][1] != 0;
     end
-    if (cycle != reset_edge && iss_busy !== busy_wanted)
+    if (!at_reset_edge() && iss_busy !== busy_wanted)
       report_error($sformatf("iss_busy %h, expected %h", iss_busy, busy_wanted));
 
     // Dispatch
@@ -426,7 +445,7 @@
           report_error($sformatf("operand %s changed while dsp_valid is low", i == 0 ? "a" : i == 1 ? "b" : "c"));
         held_operand[i] = operand_port(i);
       end
-      if (!running && cycle == reset_edge) begin
+      if (!running && at_reset_edge()) begin
         if (!((dsp_warp === held_warp && dsp_dst === held_dst && dsp_kind === held_kind && dsp_info === held_info) ||
               (dsp_warp === '0 && dsp_dst === '0 && dsp_kind === '0 && dsp_info === '0)))
           report_error("dispatch fields neither held nor zero at the first edge of the core reset");
@@ -458,33 +477,55 @@
   function automatic void core_step();
     realtime edge_time;
     int previous_phase;
+    bit reset_due;
     bit first_edge;
-    bit skip;
+    bit unsure_edge;
     edge_time = $realtime - 0.25 * clk_period;
     cycle++;
     previous_phase = core_phase;
     first_edge = 1'b0;
-    if (rst_fall_pending && rst_fall_time < edge_time) begin
-      rst_fall_pending = 1'b0;
+    unsure_edge = 1'b0;
+
+    // Reset edges
+    // After an assertion close to an edge, E1 may come one edge late. Any
+    // ready or dsp_valid still high at the third edge shows that it does.
+    // When the model expects all three low anyway, the outputs cannot tell,
+    // and the transfers of that edge are taken as either kept or discarded.
+    if (rst_fall_pending && rst_fall_time < edge_time) assert_edges++;
+    reset_due = rst_fall_pending && assert_edges >= RESET_EDGE;
+    if (previous_phase == PHASE_RUN) arbitrate(reset_due);
+    if (reset_due) begin
       first_edge = 1'b1;
+      if (assert_edges == RESET_EDGE && rst_fall_close) begin
+        if (iss_ready === 1'b1 || lr_ready === 1'b1 || dsp_valid === 1'b1) first_edge = 1'b0;
+        else unsure_edge = !(previous_phase == PHASE_RUN && outputs_due_high());
+      end
+    end
+    if (first_edge) begin
+      rst_fall_pending = 1'b0;
       core_phase = PHASE_RESET;
       reset_edge = cycle;
-    end else if (core_phase == PHASE_RESET) begin
+      reset_edge_late = unsure_edge ? cycle + 1 : cycle;
+      core_epoch++;
+    end else if (!rst_fall_pending && core_phase == PHASE_RESET) begin
       if (rst_n === 1'b1 && rst_rise_time < edge_time && rst_rise_time > rst_fall_time) begin
         core_phase = PHASE_RELEASE;
         release_edges = 1;
         release_edge = cycle;
         core_checks_on = 1'b1;
       end
-    end else if (core_phase == PHASE_RELEASE) begin
+    end else if (!rst_fall_pending && core_phase == PHASE_RELEASE) begin
       release_edges++;
-      if (release_edges == 5) core_phase = PHASE_RUN;
+      if (release_edges == OPEN_EDGE) core_phase = PHASE_RUN;
     end
 
-    if (previous_phase == PHASE_RUN) arbitrate(first_edge);
-    if (first_edge) flush_model();
-    // The ports open at R5, so the first write-back is sampled at R6 like the
-    // first issue and load-return transfers.
+    if (unsure_edge) forget_edge_transfers();
+    if (first_edge) begin
+      flush_model();
+      neighbours_reset();
+    end
+    // The ports open at the seventh edge, so the first write-back is sampled
+    // at the eighth like the first issue and load-return transfers.
     if (previous_phase == PHASE_RUN && core_phase == PHASE_RUN) begin
       accept_inputs();
     end else begin
@@ -496,11 +537,25 @@
       count_high[C_CYCLES]++;
     end
 
-    // A reset asserted after the edge but before this sample leaves the
-    // outputs of this cycle open.
-    skip = rst_fall_pending;
-    check_outputs(skip);
+    check_outputs();
     respond_to_dispatch();
     drive_core_inputs();
     quiet_now = core_quiet();
+  endfunction
+
+  // Outputs that a core still running would show at this edge
+  function automatic bit outputs_due_high();
+    int issue_count;
+    int return_count;
+    issue_count = issue_buffer.size() + int'(last_iss_valid && last_iss_ready);
+    return_count = return_buffer.size() + int'(last_lr_valid && last_lr_ready);
+    return issue_count <= 1 || return_count <= 1 || (in_flight.size() > 0 && in_flight[0].dispatch == cycle);
+  endfunction
+
+  // Marks what a late E1 would have written: the write-back and load
+  // returns taken at this edge, and every return still in the buffer.
+  function automatic void forget_edge_transfers();
+    if (last_wb_valid) shadow_known[last_wb_entry.warp][last_wb_entry.number] = 1'b0;
+    if (last_lr_valid && last_lr_ready) shadow_known[last_lr_entry.warp][last_lr_entry.number] = 1'b0;
+    foreach (return_buffer[i]) shadow_known[return_buffer[i].warp][return_buffer[i].number] = 1'b0;
   endfunction

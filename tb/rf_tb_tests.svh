@@ -8,6 +8,7 @@
     case (test_name)
       "workload": return 12000.0 * clk_period + 2000.0;
       "reset":    return 30000.0 * clk_period + 10000.0;
+      "count_long": return 2200000.0 * clk_period + 10000.0;
       "apb":      return 12000.0 * clk_period + 10000.0;
       default:    return 16000.0 * clk_period + 4000.0;
     endcase
@@ -89,6 +90,7 @@
     entry.number = number;
     entry.data = pattern(warp, number, 7000 + memory_serial);
     entry.earliest = earliest;
+    entry.origin = core_epoch;
     memory_serial++;
     return_queue.push_back(entry);
   endfunction
@@ -1049,11 +1051,11 @@
     static task core_reset_in_traffic(real fraction, bit check_first);
       longint released;
       int lone;
-      int readers[8];
-      int targets[7] = '{56, 58, 60, 62, 48, 50, 52};
-      logic [511:0] old_value[8];
-      bit old_known[8];
-      logic [511:0] new_value[8];
+      int targets[9] = '{56, 58, 60, 62, 48, 50, 52, 54, 40};
+      int readers[9];
+      logic [511:0] old_value[9];
+      bit old_known[9];
+      logic [511:0] new_value[9];
       logic [31:0] value;
       note_step($sformatf("rst_n at %.2f of a cycle", fraction));
       at_core_phase(fraction);
@@ -1065,7 +1067,7 @@
       if (check_first) begin
         return_t orphan;
         released = cycle + 1;
-        for (int i = 0; i < 7; i++) begin
+        foreach (targets[i]) begin
           old_value[i] = shadow[7][targets[i]];
           old_known[i] = shadow_known[7][targets[i]];
           new_value[i] = pattern(7, targets[i], 300 + int'(cycle));
@@ -1076,19 +1078,20 @@
         orphan.number = 63;
         orphan.data = pattern(6, 61, 400 + int'(cycle));
         orphan.earliest = 0;
+        orphan.origin = core_epoch;
         return_queue.push_back(orphan);
       end
       rst_n = 1'b1;
       if (!check_first) return;
       wait_quiet();
-      expect_equal("first instruction after the core reset: acceptance edge", accepted_at[lone] - released, 5);
+      expect_equal("first instruction after the core reset: acceptance edge", accepted_at[lone] - released, OPEN_EDGE);
       expect_equal("first instruction after the core reset: latency", latency_of(lone), 4);
-      expect_equal("first load return after the core reset: acceptance edge", lr_accepted_edges[lr_accepted_edges.size() - 1] - released, 5);
-      for (int i = 0; i < 7; i++) readers[i] = issue(make_op(7, KIND_NONE, 0, 1, targets[i], 0, 0, 0));
+      expect_equal("first load return after the core reset: acceptance edge", lr_accepted_edges[lr_accepted_edges.size() - 1] - released, OPEN_EDGE);
+      foreach (targets[i]) readers[i] = issue(make_op(7, KIND_NONE, 0, 1, targets[i], 0, 0, 0));
       wait_quiet();
-      for (int i = 0; i < 7; i++) begin
+      foreach (targets[i]) begin
         // The write driven in cycle R(i+1) is sampled at edge R(i+2).
-        if (i + 2 >= 6) expect_operand($sformatf("write-back sampled at R%0d", i + 2), readers[i], new_value[i]);
+        if (i + 2 > OPEN_EDGE) expect_operand($sformatf("write-back sampled at R%0d", i + 2), readers[i], new_value[i]);
         else if (old_known[i]) expect_operand($sformatf("write-back sampled at R%0d", i + 2), readers[i], old_value[i]);
       end
       apb_read(A_CTRL, value);
@@ -1123,12 +1126,12 @@
     endtask
 
     // The first transfer may start so that its setup phase is sampled at the
-    // fifth pclk edge after the release, and ID then ends at the sixth.
+    // seventh pclk edge after the release, and ID then ends at the eighth.
     static task apb_first_access_after_release();
       logic [31:0] value;
       wait (apb_phase == PHASE_RELEASE);
       apb_read(A_ID, value);
-      expect_equal("first APB access after presetn: setup edge", apb_setup_pclk - apb_release_edge, 4);
+      expect_equal("first APB access after presetn: setup edge", apb_setup_pclk - apb_release_edge, OPEN_EDGE - 1);
       expect_equal("first APB access after presetn: access phases", apb_result_phases, 1);
       apb_read(A_CTRL, value);
       apb_read(A_DISPATCHED, value);
@@ -1196,22 +1199,38 @@
       sweep_registers();
 
       // Resets in each cycle of a core-register transfer
+      // presetn is asserted before its transfer starts, so that E1 falls k
+      // edges after the setup edge.
       apb_read(A_CTRL, value);
       normal = apb_result_phases;
       for (int kind = 0; kind < 2; kind++) begin
         for (int read = 0; read < 2; read++) begin
           for (int k = read; k <= normal; k += 2) begin
             apb_write(A_CTRL, 32'(k % 2));
-            fork
-              apb_access(!read[0], read ? A_DISPATCHED : A_CTRL, 32'((k + 1) % 2), 4'hF, value, error, aborted);
-              begin
-                wait (apb_state != APB_IDLE);
-                for (int j = 0; j < k; j++) @(apb_tick);
-                #(0.25 * pclk_period);
-                if (kind == 0) rst_n = 1'b0;
-                else presetn = 1'b0;
-              end
-            join
+            if (kind == 0) begin
+              fork
+                apb_access(!read[0], read ? A_DISPATCHED : A_CTRL, 32'((k + 1) % 2), 4'hF, value, error, aborted);
+                begin
+                  wait (apb_state != APB_IDLE);
+                  for (int j = 0; j < k; j++) @(apb_tick);
+                  #(0.25 * pclk_period);
+                  rst_n = 1'b0;
+                end
+              join
+            end else begin
+              fork
+                begin
+                  wait_pclk(2);
+                  apb_access(!read[0], read ? A_DISPATCHED : A_CTRL, 32'((k + 1) % 2), 4'hF, value, error, aborted);
+                end
+                begin
+                  wait_pclk(k + 1);
+                  #(0.25 * pclk_period);
+                  presetn = 1'b0;
+                end
+              join
+              expect_equal($sformatf("presetn in cycle %0d of a transfer: E1", k), apb_reset_edge - apb_setup_pclk, k);
+            end
             if (kind == 0) begin
               drop_traffic();
               #(core_reset_length() + 0.2);
@@ -1232,13 +1251,17 @@
       // presetn in the setup phase of transfers that end at once
       for (int i = 0; i < 4; i++) begin
         fork
-          apb_access(i[0], i < 2 ? 12'h00C : A_ID, 32'h0, 4'hF, value, error, aborted);
           begin
-            wait (apb_state != APB_IDLE);
+            wait_pclk(2);
+            apb_access(i[0], i < 2 ? 12'h00C : A_ID, 32'h0, 4'hF, value, error, aborted);
+          end
+          begin
+            wait_pclk(1);
             #(0.25 * pclk_period);
             presetn = 1'b0;
           end
         join
+        if (!aborted) report_error("presetn at the setup edge left a transfer that ends at once standing");
         #(4.0 * pclk_period + 0.2);
         presetn = 1'b1;
         apb_first_access_after_release();
@@ -1247,6 +1270,279 @@
       core_reset_in_traffic(0.7, 1'b1);
       sweep_registers();
       read_all_registers();
+    endtask
+
+    // COLLECTOR BINDING BEHIND A LOST READ
+    // A loses one read (or two) at its bind. B comes in behind it and must
+    // wait for the read, and X follows B. Every dispatch edge is the one
+    // that the bank arbitration rules give, and the scoreboard checks the
+    // fields and operands of each.
+    static task test_bind_order();
+      int load;
+      write_registers(8, 0, 63, 5);
+      lanes_on = 1'b1;
+      lane_latency = 6;
+      memory_on = 1'b1;
+      memory_latency = 24;
+      bind_case("b loses to a", 0, 8, 2, 0, 0, 1);
+      bind_case("c loses to a", 0, 2, 16, 0, 0, 1);
+      bind_case("b and c lose to a", 0, 8, 16, 0, 0, 2);
+      bind_case("b loses to a write-back", 0, 2, 4, 1, 10, 1);
+      bind_case("c loses to a write-back", 0, 2, 4, 1, 12, 1);
+
+      // Returns for the load-return cases come from the test, not the memory
+      memory_on = 1'b0;
+      load = issue(make_op(5, load_kind(2), 10, 0, 0, 0, 0, 0));
+      wait_quiet();
+      memory_on = 1'b1;
+      bind_case("b loses to a load return", 0, 2, 4, 2, 10, 1);
+      bind_case("c loses to a load return", 0, 2, 4, 2, 12, 1);
+      lanes_on = 1'b0;
+      memory_on = 1'b0;
+      unused_ports();
+      sweep_registers();
+      read_all_registers();
+    endtask
+
+    // Ports b and c of instructions that do not use them name src_a
+    static task unused_ports();
+      int full;
+      int ids[$];
+      note_step("unused ports naming src_a");
+      full = issue(make_op(3, KIND_NONE, 0, 3, 9, 11, 13, 0));
+      ids.push_back(issue(make_op(4, KIND_NONE, 0, 1, 5, 5, 5, 0)));
+      ids.push_back(issue(make_op(5, KIND_NONE, 0, 2, 7, 3, 7, 0)));
+      ids.push_back(issue(make_op(6, KIND_NONE, 0, 1, 0, 0, 0, 0)));
+      ids.push_back(issue(make_op(7, KIND_NONE, 0, 2, 8, 2, 8, 0)));
+      wait_quiet();
+      expect_stream("unused ports", '{full, ids[0], ids[1], ids[2], ids[3]}, spacing(), 0);
+      foreach (ids[i]) begin
+        if (seen_operand_c[ids[i]] !== seen_operand_c[full])
+          report_error($sformatf("unused port c changed at dispatch of id %0d", ids[i]));
+        if (i % 2 == 0 && seen_operand_b[ids[i]] !== seen_operand_b[i == 0 ? full : ids[i - 1]])
+          report_error($sformatf("unused port b changed at dispatch of id %0d", ids[i]));
+      end
+    endtask
+
+    // writer: 0 none, 1 a write-back, 2 a load return, sampled or accepted
+    // with A and aimed at target, a register of warp 5 in the lost read's bank
+    static task bind_case(string what, int a, int b, int c, int writer, int target, int lost);
+      longint at;
+      int first;
+      int second;
+      int third;
+      longint start;
+      int late;
+      logic [511:0] value[8][64];
+      note_step({"binding: ", what});
+      at = cycle + 3;
+      if (writer == 1) schedule_write(at, 5, target, pattern(5, target, 600 + int'(at)), 1'b0);
+      if (writer == 2) push_return(5, target, at);
+      first = issue(make_op(0, 3'b011, 30, 3, a, b, c, 0), at);
+      second = issue(make_op(1, KIND_WRITE, 20, 3, 1, 1, 3, 0));
+      third = issue(make_op(2, load_kind(2), 40, 3, 5, 7, 9, 0));
+      value = shadow;
+      wait_quiet();
+
+      start = accepted_at[first];
+      late = collectors == 1 ? 1 : 0;
+      expect_equal({what, ": A accepted"}, start, at + 1);
+      expect_equal({what, ": B accepted"}, accepted_at[second], start + 1);
+      expect_equal({what, ": X accepted"}, accepted_at[third], start + 2);
+      expect_equal({what, ": A dispatched"}, dispatched_at[first], start + 4 + lost);
+      expect_equal({what, ": B dispatched"}, dispatched_at[second], start + 5 + lost + late);
+      expect_equal({what, ": X dispatched"}, dispatched_at[third], dispatched_at[second] + spacing());
+      if (seen_operand_a[first] !== value[0][a] || seen_operand_b[first] !== value[0][b] ||
+          seen_operand_c[first] !== value[0][c])
+        report_error({what, ": operands of A"});
+      if (seen_operand_a[second] !== value[1][1] || seen_operand_b[second] !== value[1][1] ||
+          seen_operand_c[second] !== value[1][3])
+        report_error({what, ": operands of B"});
+      if (seen_operand_a[third] !== value[2][5] || seen_operand_b[third] !== value[2][7] ||
+          seen_operand_c[third] !== value[2][9])
+        report_error({what, ": operands of X"});
+    endtask
+
+    // CORE RESET WITH RETURNS PENDING
+    // Load L1 to r1 of warp 0 and four adds of warp 3 are dispatched before
+    // the core reset, with latencies that bring their load return and
+    // write-backs after the release. The load/store unit and the lanes drop
+    // them at E1, so the load L2 to r1 after the reset owns the register and
+    // its count, and its reader sees the data of L2.
+    static task test_reset_pending();
+      int first_load;
+      int second_load;
+      int reader;
+      int adds[$];
+      int readers[$];
+      int serial;
+      longint returned;
+      logic [511:0] old_value[4];
+      logic [31:0] status;
+      write_registers(8, 0, 63, 7);
+      apb_write(A_STATUS, 32'h3);
+
+      note_step("L1 and adds in flight");
+      lanes_on = 1'b1;
+      lane_latency = 90;
+      memory_on = 1'b1;
+      memory_latency = 120;
+      first_load = issue(make_op(0, load_kind(1), 1, 0, 0, 0, 0, 0));
+      for (int i = 0; i < 4; i++) begin
+        old_value[i] = shadow[3][40 + 2 * i];
+        adds.push_back(issue(make_op(3, KIND_WRITE, 40 + 2 * i, 2, 2 * i, 2 * i + 8, 0, 0)));
+      end
+      wait_dispatched(adds[3]);
+      expect_busy("L1 outstanding", cycle, 1, 1'b1);
+
+      note_step("core reset");
+      at_core_phase(0.4);
+      rst_n = 1'b0;
+      #(core_reset_length() + 0.2);
+      at_core_phase(0.5);
+      rst_n = 1'b1;
+      wait (core_phase == PHASE_RUN);
+      expect_busy("count after the reset", cycle, 1, 1'b0);
+
+      note_step("L2 and its reader");
+      memory_latency = 30;
+      serial = memory_serial;
+      second_load = issue(make_op(0, load_kind(1), 1, 0, 0, 0, 0, 0));
+      reader = issue(make_op(0, KIND_NONE, 0, 1, 1, 0, 0, 0));
+      wait_quiet(400);
+      returned = lr_accepted_edges.size() > 0 ? lr_accepted_edges[lr_accepted_edges.size() - 1] : -1;
+      expect_equal("L2 return accepted", returned, dispatched_at[second_load] + memory_latency + 1);
+      expect_equal("reader after the return of L2", dispatched_at[reader], returned + 5);
+      expect_operand("reader of r1 after L2", reader, pattern(0, 1, 5000 + serial));
+      for (int i = 0; i < 4; i++) readers.push_back(issue(make_op(3, KIND_NONE, 0, 1, 40 + 2 * i, 0, 0, 0)));
+      wait_quiet();
+      for (int i = 0; i < 4; i++) expect_operand($sformatf("r%0d of warp 3 after a dropped write-back", 40 + 2 * i),
+                                                  readers[i], old_value[i]);
+      apb_read(A_STATUS, status);
+      expect_equal("STATUS after the reset with returns pending", status, 0);
+      lanes_on = 1'b0;
+      memory_on = 1'b0;
+      sweep_registers();
+    endtask
+
+    // RESETS CLOSE TO A CLOCK EDGE
+    // Each reset is asserted at offsets across a cycle of its clock, down to
+    // 1 ps before an edge, while transfers keep coming up to E1. The
+    // scoreboard checks that ready and dsp_valid fall at E1 and that every
+    // transfer taken before E1 is carried out, and the register sweep then
+    // checks the data that they wrote.
+    static task test_reset_edge();
+      real fractions[8] = '{0.1, 0.5, 0.9, 0.995, 0.997, 0.999, 0.001, 0.7};
+      real apb_fractions[6] = '{0.3, 0.7, 0.9995, 0.9997, 0.9999, 0.0001};
+      write_registers(8, 0, 63, 8);
+      lanes_on = 1'b1;
+      lane_latency = 4;
+      memory_on = 1'b1;
+      memory_latency = 6;
+      foreach (fractions[i]) begin
+        queue_steady_traffic(120);
+        wait_cycles(50 + random_range(0, 10));
+        core_reset_near_edge(fractions[i]);
+      end
+      queue_steady_traffic(40);
+      wait_quiet();
+      lanes_on = 1'b0;
+      memory_on = 1'b0;
+      sweep_registers();
+      foreach (apb_fractions[i]) apb_reset_near_edge(apb_fractions[i], i);
+      read_all_registers();
+    endtask
+
+    // One instruction per cycle and about one load return per cycle. Warps
+    // 0 to 3 read group 0 and write back to group 1, and every fourth
+    // instruction is a load of four registers to group 1 of warps 4 to 7, so
+    // that no instruction is held.
+    static task queue_steady_traffic(int count);
+      for (int i = 0; i < count; i++) begin
+        if (i % 4 == 3)
+          void'(issue(make_op(4 + (i / 4) % 4, load_kind(4), register_at(1, 0, (i / 16) % 8), 0, 0, 0, 0, 0)));
+        else
+          void'(issue(make_op(i % 4, KIND_WRITE, register_at(1, i % 4, (i / 4) % 8), 3, register_at(0, 0, i % 8),
+                              register_at(0, 1, (i + 3) % 8), register_at(0, 2, (i + 5) % 8), 0)));
+      end
+    endtask
+
+    static task core_reset_near_edge(real fraction);
+      longint first;
+      int taken;
+      int returns;
+      at_core_phase(fraction);
+      rst_n = 1'b0;
+      first = cycle + (fraction < 0.25 ? 2 : 1);
+      wait (core_phase == PHASE_RESET);
+      taken = 0;
+      returns = 0;
+      foreach (accepted_at[id]) if (accepted_at[id] >= first && accepted_at[id] < reset_edge) taken++;
+      foreach (lr_accepted_edges[i]) if (lr_accepted_edges[i] >= first && lr_accepted_edges[i] < reset_edge) returns++;
+      $display("rst_n at %.3f of a cycle: E1 at edge %0d after the assertion, %0d instructions and %0d load returns taken before it",
+               fraction, reset_edge - first + 1, taken, returns);
+      if (reset_edge - first != RESET_EDGE - 1 && !(rst_fall_close && reset_edge - first == RESET_EDGE))
+        report_error($sformatf("rst_n at %.3f of a cycle: E1 at edge %0d after the assertion", fraction,
+                               reset_edge - first + 1));
+      #(core_reset_length() + 0.2);
+      at_core_phase(0.5);
+      rst_n = 1'b1;
+    endtask
+
+    static task apb_reset_near_edge(real fraction, int turn);
+      longint first;
+      int ended;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      int written;
+      written = 0;
+      fork
+        while (presetn === 1'b1) begin
+          written = 1 - written;
+          apb_access(1'b1, A_CTRL, 32'(written), 4'h1, value, error, aborted);
+          if (presetn === 1'b1) apb_access(1'b0, A_CTRL, 32'h0, 4'h0, value, error, aborted);
+          if (presetn === 1'b1) apb_access(1'b0, turn % 2 ? A_ID : A_DISPATCHED, 32'h0, 4'h0, value, error, aborted);
+        end
+        begin
+          wait_pclk(4 + 3 * turn);
+          at_pclk_phase(fraction);
+          presetn = 1'b0;
+          first = pclk_cycle + (fraction < 0.25 ? 2 : 1);
+          ended = apb_transfers;
+        end
+      join
+      wait (apb_phase == PHASE_RESET);
+      $display("presetn at %.4f of a cycle: E1 at edge %0d after the assertion, %0d transfers ended before it",
+               fraction, apb_reset_edge - first + 1, apb_transfers - ended);
+      if (apb_reset_edge - first != RESET_EDGE - 1 && !(presetn_fall_close && apb_reset_edge - first == RESET_EDGE))
+        report_error($sformatf("presetn at %.4f of a cycle: E1 at edge %0d after the assertion", fraction,
+                               apb_reset_edge - first + 1));
+      #(4.0 * pclk_period + 0.2);
+      presetn = 1'b1;
+      apb_first_access_after_release();
+      apb_read(A_CTRL, value);
+      apb_write(A_CTRL, 32'h1);
+    endtask
+
+    // LONG COUNT
+    // A reader held behind a load that never returns makes HOLD_CYCLES and
+    // CYCLES count every cycle, long enough to set bit 21 of both.
+    static task test_count_long();
+      logic [31:0] value;
+      int cycles;
+      idle_noise = 1'b0;
+      keep_busy_history = 1'b0;
+      void'(issue(make_op(0, load_kind(1), 1, 0, 0, 0, 0, 0)));
+      void'(issue(make_op(0, KIND_NONE, 0, 1, 1, 0, 0, 0)));
+      cycles = 1 << 21;
+      wait_cycles(cycles);
+      read_counter(C_HOLD_CYCLES, value);
+      if (value[21] !== 1'b1) report_error($sformatf("HOLD_CYCLES 0x%08h after %0d held cycles", value, cycles));
+      read_counter(C_CYCLES, value);
+      if (value[21] !== 1'b1) report_error($sformatf("CYCLES 0x%08h after %0d cycles", value, cycles));
+      push_return(0, 1, cycle + 1);
+      wait_quiet();
     endtask
 
     // RANDOM TRAFFIC

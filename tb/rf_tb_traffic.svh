@@ -46,6 +46,9 @@
   int           memory_serial = 0;
   longint       memory_last_earliest = 0;
   int           return_gap_percent /* verilator public_flat_rw */ = 0;
+  bit           keep_stale_loads = 1'b0;  // load/store unit that breaks the reset rule
+  int           lr_origin = 0;            // origin of the payloads on the ports
+  int           wb_origin = 0;
   int           issue_gap_percent /* verilator public_flat_rw */ = 0;
 
   // Random traffic bookkeeping
@@ -219,14 +222,16 @@
     entry.warp = warp;
     entry.number = number;
     entry.data = data;
+    entry.origin = core_epoch;
     write_schedule[at] = entry;
     write_from_lanes[at] = from_lanes;
   endfunction
 
+  // The lanes and the load/store unit act on dsp_kind alone.
   function automatic void respond_to_dispatch();
     logic [63:0] op;
     int warp;
-    if (dsp_valid !== 1'b1 || !core_checks_on || rst_fall_pending) return;
+    if (dsp_valid !== 1'b1 || !core_checks_on) return;
     if (!op_by_info.exists(dsp_info)) begin
       report_error($sformatf("dispatch with unknown info %h", dsp_info));
       return;
@@ -234,20 +239,21 @@
     op = op_by_info[dsp_info];
     warp = op_warp(op);
     for (int i = 0; i < op_sources(op); i++) if (pending_read[warp][op_source(op, i)] > 0) pending_read[warp][op_source(op, i)]--;
-    if (dsp_kind == 2'b01 && lanes_on) begin
+    if (dsp_kind === KIND_WRITE && lanes_on) begin
       schedule_write(cycle + lane_latency, dsp_warp, dsp_dst, lane_result(op, dsp_src_a, dsp_src_b, dsp_src_c), 1'b1);
     end
-    if (dsp_kind == 2'b10 && memory_on) begin
+    if (dsp_kind[2] === 1'b1 && memory_on) begin
       longint earliest;
       earliest = cycle + memory_latency + random_range(0, memory_latency_spread);
       if (earliest < memory_last_earliest) earliest = memory_last_earliest;
       memory_last_earliest = earliest;
-      for (int i = 0; i < op_loads(op); i++) begin
+      for (int i = 0; i <= int'(dsp_kind[1:0]); i++) begin
         return_t entry;
         entry.warp = dsp_warp;
         entry.number = int'(dsp_dst) + 2 * i;
         entry.data = pattern(dsp_warp, entry.number, 5000 + memory_serial);
         entry.earliest = earliest;
+        entry.origin = core_epoch;
         memory_serial++;
         return_queue.push_back(entry);
       end
@@ -262,6 +268,7 @@
       if (pending_load[entry.warp][entry.number] == 0 && pending_read[entry.warp][entry.number] == 0 &&
           pending_write[entry.warp][entry.number] == 0) begin
         entry.data = pattern(entry.warp, entry.number, 9000 + int'(cycle));
+        entry.origin = core_epoch;
         return 1'b1;
       end
     end
@@ -321,6 +328,7 @@
       wb_warp = 3'(write_entry.warp);
       wb_reg = 6'(write_entry.number);
       wb_data = write_entry.data;
+      wb_origin = write_entry.origin;
     end else if (idle_noise) begin
       wb_warp = 3'(random_word());
       wb_reg = 6'(random_word());
@@ -344,6 +352,7 @@
       lr_warp = 3'(lr_offer.warp);
       lr_reg = 6'(lr_offer.number);
       lr_data = lr_offer.data;
+      lr_origin = lr_offer.origin;
     end else if (idle_noise) begin
       lr_warp = 3'(random_word());
       lr_reg = 6'(random_word());
@@ -368,6 +377,36 @@
     clear_pending();
   endfunction
 
+  // NEIGHBOURS AT E1
+  // The issuer, the lanes and the load/store unit drop everything they hold
+  // at E1. A load/store unit built with +keep_stale_loads keeps its returns
+  // instead, which the port assertion below must catch.
+  function automatic void neighbours_reset();
+    return_t kept[$];
+    bit offer_kept;
+    kept = return_queue;
+    offer_kept = lr_offer_valid;
+    drop_traffic();
+    if (keep_stale_loads) begin
+      return_queue = kept;
+      lr_offer_valid = offer_kept;
+    end
+  endfunction
+
+  // NEIGHBOUR RULE
+  // No write-back or load return of an instruction dispatched before E1
+  // reaches the ports after rst_n is released.
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && core_checks_on) begin
+      assert (!(lr_valid === 1'b1 && lr_origin != core_epoch))
+        else $error("load return for warp %0d r%0d of a dispatch before E1 of core reset %0d, offered after the release",
+                    lr_warp, lr_reg, core_epoch);
+      assert (!(wb_valid === 1'b1 && wb_origin != core_epoch))
+        else $error("write-back for warp %0d r%0d of a dispatch before E1 of core reset %0d, presented after the release",
+                    wb_warp, wb_reg, core_epoch);
+    end
+  end
+
   function automatic bit core_quiet();
     for (int w = 0; w < 8; w++) if (program_ops[w].size() > 0) return 1'b0;
     return !offer_valid && script_queue.size() == 0 && issue_buffer.size() == 0 && in_flight.size() == 0 &&
@@ -382,6 +421,7 @@
     entry.warp = warp;
     entry.number = number;
     entry.data = data;
+    entry.origin = core_epoch;
     write_queue.push_back(entry);
   endfunction
 

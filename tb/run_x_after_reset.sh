@@ -1,6 +1,4 @@
 #!/bin/bash
-# Four-state check that no control output is unknown after both resets.
-# Usage: tb/run_x_after_reset.sh [BUILD_FOLDER] [RTL_FOLDER]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

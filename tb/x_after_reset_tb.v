@@ -34,7 +34,7 @@ module x_after_reset_tb;
   wire         dsp_valid;
   wire [2:0]   dsp_warp;
   wire [5:0]   dsp_dst;
-  wire [1:0]   dsp_kind;
+  wire [2:0]   dsp_kind;
   wire [31:0]  dsp_info;
   wire [511:0] dsp_src_a;
   wire [511:0] dsp_src_b;
@@ -71,7 +71,7 @@ module x_after_reset_tb;
   end
 
   // CHECK
-  wire [117:0] control = {iss_ready, iss_busy, lr_ready, dsp_valid, dsp_warp, dsp_dst, dsp_kind, dsp_info,
+  wire [113:0] control = {iss_ready, iss_busy, lr_ready, dsp_valid, dsp_warp, dsp_dst, dsp_kind, dsp_info,
                           apb_pready, apb_pslverr, apb_prdata, scan_out};
 
   integer failures = 0;
