@@ -109,6 +109,30 @@ Clock gates are ICG cells, one for each 32-bit lane slice of each collector
 operand, of each dispatch operand and of the two write stage registers.
 ``scan_en`` opens every gate during shift.
 
+Clock tree
+----------
+
+The register tree comes from the tree builder, with the macro clock pins
+taken off before it runs. Its upper levels are placed for the whole core,
+so a level-four buffer could sit 110 um from its leaves, which gave one leaf
+122 ps of delay and about 3,500 hold buffers on the write-back inputs behind
+it. The builder therefore puts a buffer every 40 um on those nets and
+repairs long clock nets.
+
+The macros hang on a spine of their own that starts at the clock port. Each
+channel has one BUFx12f for the four clock pins in it and one BUFx12f that
+carries the clock on to the next channel. The spine reaches the near
+channels first, so those are held back by further BUFx12f stages until the
+four columns lie within 20 ps. The register tree's input then moves behind
+BUFx24 stages at the port until every macro leads the bank request
+registers by at least 60 ps at the fast corner. The tree stage prints each
+step, and fails if the lead is not reached.
+
+Macros clocked early launch early into the collectors too. A macro that
+led by 190 ps had made about 2,200 collector inputs need hold buffers, and
+those buffers then cost the crossbar select path 120 ps of setup, which is
+why the columns are evened out rather than left early.
+
 Scan
 ----
 
@@ -136,11 +160,11 @@ and store unit. It was set at the first synthesis and is fixed from now on.
    * - core over the L
      - 67,207 um2
    * - cells at the floorplan (synthesized and scan-replaced)
-     - about 6,000 um2
+     - about 6,150 um2 (5,505 um2 before the flop swap)
    * - macros
      - 24,898 um2 (16 x 33.25 x 46.8 um)
    * - utilization at the floorplan, over the L
-     - 46.0%
+     - 46.2% (45.2% before the flop swap), run ``route-1``
 
 The core was sized so that cells and macros fill 46% of the L:
 (6,000 + 24,898) / 0.46 = 67,170 um2. The box keeps 1.6:1 and the notch 30%
@@ -203,8 +227,8 @@ skew and the early macro clock.
 Hold at the macro inputs. Every macro input needs 50 ps of hold at every
 corner, and the 4,224 inputs (256 write data, six address, write and enable
 bits on each macro) come from the bank request and write stage registers.
-The macro clock pins will be taken off the register tree after clock tree
-synthesis, at least 60 ps ahead of those registers at the fast corner. With a
+The macro clock pins are taken off the register tree and clocked at least
+60 ps ahead of those registers at the fast corner (see Clock tree). With a
 clock-to-output of about 20 ps the hold slack is then 20 + 60 - 50 - 8 = 22 ps
 before any wire, with no hold buffers. The same 60 ps also adds to the read
 path.

@@ -32,13 +32,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+# Neither setup nor hold is repaired here. On global-route parasitics the
+# setup repair ran 17 minutes and the hold repair 8 minutes without ending
+# their first pass (198 and 1,271 endpoints, -114 and -10 ps), so both are
+# left to the routed and extracted design.
 
 # ANTENNAS
 
