@@ -15,7 +15,7 @@ export PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place tree cts grt route final gds check-floorplan FORCE
+.PHONY: platform synth floorplan place tree cts grt route final gds picture check-floorplan FORCE
 .SECONDARY:
 
 platform: $(PLATFORM_DIR)/removed.txt
@@ -28,6 +28,7 @@ grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
+picture: $(FLOW_DIR)/final.png
 
 # CONTENT STAMPS
 
@@ -120,6 +121,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	mv $@.tmp $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@
 
 # CHECKS
 

@@ -1,0 +1,29 @@
+"""Renders a GDS with the kit's layer colours into a small PNG."""
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+gds_path, layer_properties, png_path = sys.argv[1:4]
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(gds_path, 0)
+view.load_layer_props(layer_properties)
+view.max_hier()
+view.zoom_fit()
+
+# M3 and M4 carry signals only, so they show the routing without the grid.
+shown = re.compile(r"\s(M3|M4) drawing$")
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    properties.visible = bool(shown.search(properties.name))
+    view.set_layer_properties(layers, properties)
+    layers.next()
+
+view.save_image(png_path, 1000, 640)
