@@ -562,3 +562,10 @@ the last, both counted. Rates are rounded down to whole percent.
    * - ``FIGURE latency_cycles N``
      - cycles from the acceptance of a lone instruction, before the loop, to
        the edge at which the lanes capture it
+
+Revision
+--------
+
+The RTL that this specification describes was frozen at commit 28cc5c8.
+A later change to it names, in its commit message, the report, review row
+or failing test that calls for it.
