@@ -103,7 +103,10 @@ the specification's edge count includes.
 Write data reach the macros through one AND-OR cell per bit, selected by a
 pair of flops for each 32-bit lane slice. One pair for the whole bank put a
 512-load net of about 850 ps into stage W once the macros were clocked ahead
-of the registers.
+of the registers. The crossbar's select register is copied the same way, one
+copy for each lane slice. With a single copy, each select bit drove 512
+AND-OR cells along the whole datapath band, about 550 ps of buffered wire
+in stage X (run ``route-1``).
 
 Clock gates are ICG cells, one for each 32-bit lane slice of each collector
 operand, of each dispatch operand and of the two write stage registers.
