@@ -109,7 +109,8 @@ fix.
      - minor
      - M6 over the macro field carries the spread, and the grid takes at most
        about half of it.
-     - grid share of M6 in run ``place-1``; global route not yet run
+     - grid share of M6 in run ``place-1``; global route of run
+       ``route-1`` (no overflow once M4 to M7 hold back a tenth)
    * - B4
      - A request register beside each macro put 450 um of wire in stage C.
      - minor

@@ -99,6 +99,7 @@ proc cell_arrivals {names corner} {
     return $times
 }
 
+sta::find_timing
 set all_clk [flop_arrivals {.} fast]
 set requests [flop_arrivals {^g_bank.*\.u_bank\.} fast]
 set macros {}

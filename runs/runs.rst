@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
-corner with ideal clocks until a clock tree is built. Hold, overflow and DRC
-need a clock tree, a global route and a GDS, and no run has reached them yet.
+corner, with ideal clocks in the placement runs and OpenROAD's global-route
+estimate in ``route-1``. Hold is at the fast corner. DRC is the detailed
+router's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +39,13 @@ need a clock tree, a global route and a GDS, and no run has reached them yet.
      - not run
      - 7,174
      - place-1.rst
+   * - ``route-1``
+     - 8f7f1ad
+     - detailed route, not converged
+     - -114.5
+     - -6,802
+     - -8.9
+     - 0
+     - 53,802 after the first pass
+     - not recorded
+     - route-1.rst

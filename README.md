@@ -10,51 +10,78 @@ and one load return per cycle. It is one flat level, `poyang_rf`, built for
 
 ![placement](runs/place.png)
 
-The picture is the placed design of run `place-1`, made from commit 2fa625e
-(`runs/place-1.rst`). Bench figures come from the `signoff` bench check on
-the commit that adds this README.
+The picture is the placed design of run `route-1` (`runs/route-1.rst`),
+made from the scripts of commit 8f7f1ad on the RTL frozen at 28cc5c8. The
+figures below come from that run unless a row says otherwise.
 
 ## Status
 
-The design is **not signed off**. It has been synthesized, floorplanned on the
-L-shaped outline, scan-stitched and placed at full size with two collectors.
-Clock tree, routing, GDS and the whole sign-off run are not made yet, so hold,
-IR drop, DRC, LVS and timing with parasitics are open.
+The design is **not signed off**. Run `route-1` took the full-size design
+through synthesis, scan, placement, the clock tree with its timing repair
+and global route with no overflow. Detailed routing started and had not
+converged when this README was written (about 54,000 markers after the
+first pass, most of them spacing on M3 and M4). There is no GDS yet, so the
+layout, timing and deck checks of the sign-off command have not run on this
+design. The function and logic checks have: lock, design, bench, coverage,
+mutants and size on the RTL, and gatesim, equiv, rtl, structure and
+crossings on the netlist of the global-routed database (detailed routing
+and fill add no logic). All of them pass. `signoff/pending` does not exist
+yet, because no check has failed.
 
-Closed so far, by `signoff run --only`: lock, design, bench (eight runs),
-coverage and mutants, and the early constraint check on the placed database.
-Gate-level simulation passed on the synthesized netlist only. Open:
+The design is one level, so flat timing is the level's own timing and no
+separate flat-timing script is needed.
 
-- the placement was made with a multicycle exception on `scan_en` in the
-  functional SDC, since replaced by case analysis; the flow has not been run
-  again with the new SDC (CI runs it through global placement);
-- the repository has no target yet that builds the bench for one collector
-  (`-DRF_COLLECTORS=1`, run with `+collectors=1`); one build made outside it
-  passed every run, with 64 conflict-free instructions in 127 cycles and
-  49% and 50% on the workload, as the model gives;
-- mutants pass their bars, but five draws left survivors that no test kills
-  yet: counter bits 21 and 27 of `rf_core_regs` (no short run reaches them),
-  an APB answer one `pclk` cycle later (within the 8-cycle bound of the
-  specification), the bank enable during reset, the arbiter's reset turn
-  value, and the c-port merge in `rf_issue` for an unused third source;
-- with ``scan_en`` held low in the functional SDC, the flow no longer sees
-  the shift paths, so hold on the scan chains must be repaired with the shift
-  SDC at the clock tree stage;
-- global route on the current grid had not finished after 28 minutes (the
-  grid was made denser for IR drop), and the abstract of the rectangular die
-  would block the notch; both belong to the next stage;
-- every layout check after placement.
+RTL freeze: the RTL was frozen at commit 28cc5c8. Later RTL changes need a
+reason from a report, a review or a failing test, named in the commit
+message. One change has been made since, after run `route-1` and without a
+layout of its own yet: a copy of the crossbar select register for each lane
+slice (see Open items).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS after placement | 1000 ps | WNS +5.8 ps, ideal clocks | run `place-1` |
+| core clock, setup at SS | 1000 ps | -10.0 ps after the tree, -114.5 ps at global route (estimates) | run `route-1` |
+| hold at FF | 0 ps | +6.5 ps after the tree, -8.9 ps at global route (estimates) | run `route-1` |
 | dispatch rate on the sustained workload | at least 90% | 92% (model 92%) | bench `+test=workload` |
 | load-return rate on the sustained workload | at least 90% | 93% (model 93%) | bench `+test=workload` |
 | latency, issue to lanes | at most 5 cycles | 5 | bench `+test=workload` |
-| SLVT share of cells | at most 28% | 13.4% after placement | run `place-1` |
-| utilization at the floorplan, over the L | about 46% | 46.0% | run `place-1` |
-| placed cells | about 52,000 planned | 40,248 and 7,358 taps | run `place-1` |
-| static IR drop, hold at FF, DRC, LVS | see plan | not yet run | |
+| SLVT share of cells | at most 28% | 13.6% after placement | run `route-1` |
+| utilization at the floorplan, over the L | about 46% | 46.2% (scan stage) | run `route-1` |
+| static IR drop per rail | at most 3% | not yet judged (estimate 2.67% and 2.93% in run `place-1`) | |
+| grid share of M6 and M7 tracks | (statement) | M6 23.9%, M7 12.6% across the block | grid stage, run `route-1` |
+| macro clock lead at FF | at least 60 ps | 72 ps | tree stage, run `route-1` |
+| hold buffers | (report) | 14,367 | clock tree stage, run `route-1` |
+| global route overflow | 0 | 0 | run `route-1` |
+| DRC, LVS | clean | not yet run | |
+| placed cells | about 52,000 planned | 41,299 and 7,358 taps after placement | run `route-1` |
+
+## Open items
+
+- The worst setup path runs from a crossbar select flop to a collector.
+  Each of the 24 select bits drives 512 AND-OR cells along the whole
+  datapath band, through about 550 ps of buffered wire. It read -114.5 ps
+  at global route. The RTL now has a copy of the select register for each
+  lane slice, as the write path already had. In a side run from the same
+  scripts (through the clock tree stage only), that change took the worst
+  setup slack after the tree from -10.0 to +4.7 ps. Run `route-1` was made
+  before it, so the next run is the first layout of the current RTL.
+- Timing is not repaired after the clock tree stage. Repair on
+  global-route parasitics did not end its first pass (17 minutes for setup,
+  8 for hold), and the ECO stage on the routed database is not written
+  yet. Hold read -8.9 ps at global route on 1,271 endpoints.
+- The clock tree stage inserts 14,367 hold buffers (3.2% of the area).
+  Most sit on scan inputs between clock-gate branches and on the
+  write-back and load-return data inputs.
+- Detailed routing is bounded to twenty passes.
+- `make signoff` has not yet run from an empty `build/`. Run `route-1` was
+  made stage by stage, with two steps by hand that its record names.
+- Mutants pass their bars (30 of 30, 19 of 20). One survivor answers APB
+  one `pclk` cycle later, within the specification's bound of 8 cycles,
+  which fixes no exact cycle. Of the survivors of earlier draws, counter
+  bit 21 is reached by a run of 2^21 cycles (11.5 s) that is not in the
+  bench list, bit 27 needs about 134 million events, and the bank enable
+  during reset, the arbiter's reset turn and the c-port merge of an unused
+  source cannot be seen at the ports.
+- The hand-off views (LEF abstract, Liberty, SPEF) are not built yet.
 
 ## Layout of the repository
 
@@ -62,31 +89,42 @@ Gate-level simulation passed on the synthesized netlist only. Open:
 |---|---|
 | `rtl/` | Verilog of every unit, one module per file |
 | `sim/` | simulation model of the `fakeram7_64x256` macro |
-| `tb/` | self-checking testbench and the four-state reset check |
+| `tb/` | self-checking testbench, the one-collector build and the four-state reset check |
 | `model/` | cycle-level reference model at the ports |
 | `doc/` | interface specification, implementation plan, review table |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | seven-layer platform derivation and the floorplan check |
+| `scripts/` | seven-layer platform derivation, the floorplan check and the own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Tools
 
 The project needs the installed ASAP7 kit in OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 and the
-`signoff` command. `signoff` is the sign-off: only its verdict SIGNOFF PASS
-counts as signed off.
+(`$FLOW_HOME`), OpenROAD, Yosys, KLayout, Verilator, Icarus Verilog,
+Python 3 and the `signoff` command. `signoff` is the sign-off: only its
+verdict SIGNOFF PASS counts as signed off.
 
 ## Test
 
     make ci
 
 runs what continuous integration runs (`.ci/run` calls it): the lock, design
-and bench checks and mutants through `signoff`, the model's self-test, the
-four-state reset check, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan check.
+and bench checks, coverage and mutants through `signoff`, the model's
+self-test, the four-state reset check, the bench with one collector, the
+flow through global placement, `signoff run --early` on the placed database,
+and the floorplan check.
+
+    make signoff
+
+rebuilds every stage from an empty `build/` to GDS (synthesis, floorplan,
+scan, pins, grid, placement, clock tree, timing repair, global and detailed
+route, fill, GDS), runs the project's own checks (scan shift, Vt mix,
+utilization, pin edges, GDS layers and kit origin, floorplan, four-state
+reset, grid share, bench figures) and `signoff run signoff/poyang_rf.toml`
+in both modes at both corners, and fails when an own check fails without a
+row in `signoff/pending`. It takes hours.
 
 Other targets: `make model` (reference-model figures for one, two and three
-collectors), `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`.
+collectors), `make one-collector`, and each stage by name (`make synth`,
+`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `final`, `gds`).
