@@ -5,7 +5,7 @@ Made with ``make`` stage by stage from the scripts of commit 8f7f1ad, at 8
 threads, on the RTL frozen at 28cc5c8. It is the first run past placement:
 clock tree, timing repair on the tree, global route and detailed route. It
 was meant to reach GDS and a whole sign-off verdict, and did not: detailed
-routing had not converged when the session ended.
+routing had not converged when it was stopped.
 
 How it was made. The clock tree and its timing repair were run with these
 scripts in a side folder and copied into the main build, because the main
@@ -113,11 +113,26 @@ datapath band are:
    EOL                  0   1544      0    756      0    459      0    122      0     34      0      7
    Metal Spacing        0    987      0   2752      0   1336      0    341      0    170      0     30
 
-The first pass took 21 minutes and the second was not finished after 25.
-The stage is bounded to twenty passes, so at this rate it would have needed
-several hours. The cause has not been read yet. The first places to look
-are the macro pin edges (521 pins on M4 at a 0.09 um pitch per macro) and
-the holding back of only a tenth of M4 at global route.
+The first two passes took 21 and 22 minutes. The second left 20,441
+markers, still mostly spacing and end-of-line keep-out on M2 to M4, and
+1,282, 939 and 1,158 shorts on M2, M3 and M4:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 20441.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing     212    453      0   2250      0   1561      0    202      0      9      0      1
+   Metal Spacing        0    450      0   1945      0    661      0     90      0     34      0      5
+   Short                0   1282     91    939     22   1158     13    138      4     40      2      7
+   eolKeepOut           0   2556      0   1486      0   1724      0    329      0     78      0      3
+
+The run was stopped in its third pass to leave the machine to a check of
+continuous integration before the session ended, so the stage never wrote
+its database. At about 20 minutes a pass it would have needed hours more.
+The cause has not been read yet. The first places to look are the macro pin
+edges (521 pins on M4 at a 0.09 um pitch per macro), the cell clusters at
+those edges in the placement picture, and the holding back of only a tenth
+of M4 at global route.
 
 Sign-off
 --------

@@ -46,6 +46,6 @@ router's marker count.
      - -6,802
      - -8.9
      - 0
-     - 53,802 after the first pass
+     - 20,441 after two passes
      - not recorded
      - route-1.rst

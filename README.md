@@ -18,9 +18,10 @@ figures below come from that run unless a row says otherwise.
 
 The design is **not signed off**. Run `route-1` took the full-size design
 through synthesis, scan, placement, the clock tree with its timing repair
-and global route with no overflow. Detailed routing started and had not
-converged when this README was written (about 54,000 markers after the
-first pass, most of them spacing on M3 and M4). There is no GDS yet, so the
+and global route with no overflow. Detailed routing did not converge in the
+session: 53,802 markers after its first pass and 20,441 after its second,
+mostly spacing on M2 to M4, at about 20 minutes a pass, and it was stopped
+in the third. There is no GDS yet, so the
 layout, timing and deck checks of the sign-off command have not run on this
 design. The function and logic checks have: lock, design, bench, coverage,
 mutants and size on the RTL, and gatesim, equiv, rtl, structure and
@@ -71,7 +72,8 @@ slice (see Open items).
 - The clock tree stage inserts 14,367 hold buffers (3.2% of the area).
   Most sit on scan inputs between clock-gate branches and on the
   write-back and load-return data inputs.
-- Detailed routing is bounded to twenty passes.
+- Detailed routing does not converge yet (20,441 markers after two passes)
+  and is bounded to twenty passes. Its cause has not been read.
 - `make signoff` has not yet run from an empty `build/`. Run `route-1` was
   made stage by stage, with two steps by hand that its record names.
 - Mutants pass their bars (30 of 30, 19 of 20). One survivor answers APB
