@@ -18,12 +18,11 @@ figures below come from that run unless a row says otherwise.
 
 The design is **not signed off**. Run `route-1` took the full-size design
 through synthesis, scan, placement, the clock tree with its timing repair
-and global route with no overflow. Detailed routing did not converge in the
-session: 53,802 markers after its first pass and 20,441 after its second,
-mostly spacing on M2 to M4, at about 20 minutes a pass, and it was stopped
-in the third. There is no GDS yet, so the
-layout, timing and deck checks of the sign-off command have not run on this
-design. The function and logic checks have: lock, design, bench, coverage,
+and global route with no overflow. Detailed routing did not converge: it
+left 53,802 markers after its first pass and 20,441 after its second,
+mostly spacing on M2 to M4, at about 20 minutes a pass, and was stopped in
+the third. There is no GDS yet, so the layout, timing and deck checks of
+the sign-off command have not run on this design. The function and logic checks have: lock, design, bench, coverage,
 mutants and size on the RTL, and gatesim, equiv, rtl, structure and
 crossings on the netlist of the global-routed database (detailed routing
 and fill add no logic). All of them pass. `signoff/pending` does not exist
