@@ -9,9 +9,16 @@ file mkdir $reports
 
 # FILL
 
-# The kit's fillers carry only rails, so they go in after routing.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The kit's fillers carry only rails, so they go in after routing. The
+# placer fills each gap with cells of its neighbours' threshold flavour, so
+# the list names the fillers and decaps of all three flavours in use.
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
