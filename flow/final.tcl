@@ -28,8 +28,30 @@ check_placement -verbose
 # router's patches.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v -remove_cells [find_physical_only_masters]
-write_verilog $flow_dir/final_power.v -include_pwr_gnd -remove_cells [find_physical_only_masters]
+# Fillers, decaps and taps have only supply pins and stay out of the
+# netlists.
+proc physical_only_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                    break
+                }
+            }
+            if {!$signal} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+set physical_only [physical_only_masters]
+puts "final: [llength $physical_only] physical-only masters left out of the netlists"
+write_verilog $flow_dir/final.v -remove_cells $physical_only
+write_verilog $flow_dir/final_power.v -include_pwr_gnd -remove_cells $physical_only
 
 # TIMING WITH EXTRACTED PARASITICS
 
