@@ -108,7 +108,9 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 # GDS
 
 # The layer table is the seven-layer platform's, with LEF paths counted
-# from the folder of the DEF. The macro has no layout of its own, so its
+# from the folder of the DEF. KLayout only warns when they do not resolve
+# and then streams the signal wires without vias, so those warnings stop
+# the target. The macro has no layout of its own, so its
 # cell stays empty in the stream.
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -123,6 +125,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=poyang_rf -rd in_def=$(FLOW_DIR)/final.def \
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@if grep -qE "Invalid via name|Cannot determine routing layers" $(FLOW_DIR)/gds.log; then \
+		echo "gds: the stream lost vias (the technology's LEF paths did not resolve from the DEF's folder)"; exit 1; fi
 	mv $@.tmp $@
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
