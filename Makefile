@@ -96,10 +96,17 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/grt.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/route.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
+
+# The ECO stage runs in two sessions: one finds the threshold swaps, the
+# other makes them on the routed database (flow/eco.tcl).
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	$(OPENROAD) flow/eco_apply.tcl > $(FLOW_DIR)/eco_apply.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_apply.log; exit 1; }
+	grep -hE "^eco: " $(FLOW_DIR)/eco.log $(FLOW_DIR)/eco_apply.log
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 	$(OPENROAD) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
