@@ -130,11 +130,11 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/removed.txt
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=poyang_rf -rd in_def=$(FLOW_DIR)/final.def \
-		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.tmp.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@if grep -qE "Invalid via name|Cannot determine routing layers" $(FLOW_DIR)/gds.log; then \
 		echo "gds: the stream lost vias (the technology's LEF paths did not resolve from the DEF's folder)"; exit 1; fi
-	mv $@.tmp $@
+	mv $(FLOW_DIR)/final.tmp.gds $@
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@
