@@ -27,6 +27,12 @@ check_placement -verbose
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 write_db $flow_dir/final.odb
+# The notch's placement blockage would stream onto a layer that the kit
+# does not name (26/0 in run route-2), so the DEF for the stream leaves it
+# out. The database keeps it.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 write_def $flow_dir/final.def
 # Fillers, decaps and taps have only supply pins and stay out of the
 # netlists.
