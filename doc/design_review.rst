@@ -110,7 +110,10 @@ fix.
      - M6 over the macro field carries the spread, and the grid takes at most
        about half of it.
      - grid share of M6 in run ``place-1``; global route of run
-       ``route-1`` (no overflow once M4 to M7 hold back a tenth)
+       ``route-1`` (no overflow once M4 to M7 hold back a tenth); global
+       route of run ``route-2``: no overflow, M4 26.6% and M6 24.7% of their
+       resources used, and the congestion map (``make congestion``) shows
+       no tile over its capacity (runs/route-2.rst)
    * - B4
      - A request register beside each macro put 450 um of wire in stage C.
      - minor

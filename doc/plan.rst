@@ -167,7 +167,9 @@ and store unit. It was set at the first synthesis and is fixed from now on.
    * - macros
      - 24,898 um2 (16 x 33.25 x 46.8 um)
    * - utilization at the floorplan, over the L
-     - 46.2% (45.2% before the flop swap), run ``route-1``
+     - 46.2% (45.2% before the flop swap), run ``route-1``; 46.4% (45.4%
+       before the flop swap), run ``route-2``, on the RTL with a select
+       register for each lane slice
 
 The core was sized so that cells and macros fill 46% of the L:
 (6,000 + 24,898) / 0.46 = 67,170 um2. The box keeps 1.6:1 and the notch 30%

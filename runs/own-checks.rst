@@ -208,3 +208,34 @@ Not checked yet: the shift ran on a netlist without a clock tree, because
 the trial clock tree stage stopped before writing its database, and the GDS
 holds no signal routing. The IR drop printed beside the grid share is the
 plan's estimate for VSS, not a sign-off figure.
+
+Checks added with the first full run
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - lost vias in the GDS stream (Makefile, target ``final.gds``)
+     - the final DEF of run ``route-2`` linked into the build folder from
+       another folder, so that the technology's LEF paths, which count from
+       the DEF's folder, did not resolve
+     - KLayout exited 0 with 839,662 ``Invalid via name`` warnings; the
+       target's test printed ``gds: the stream lost vias`` and fails
+   * - threshold-swap ECO (flow/eco_apply.tcl, ``swap_faults`` in
+       flow/eco_common.tcl)
+     - the same comparison run in the resizer's own session on the routed
+       database of run ``route-2``, where the resizer drops the wires of the
+       swapped cells' nets
+     - error ``net _13172_ lost or gained its wire; net net14160 ...``, the
+       stage stops
+   * - GDS layers (scripts/checks/gds_layers.py)
+     - the GDS of run ``route-2`` as first streamed, with the notch's
+       placement blockage on 26/0
+     - exit 1, ``FAIL 1 layers of the GDS above M7 or unnamed``; the
+       final stage now leaves the blockage out of the streamed DEF
+
+On the final database and GDS of run ``route-2`` the scan shift, Vt mix,
+utilization and pin-edge checks passed: see runs/route-2.rst.

@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
-corner, with ideal clocks in the placement runs and OpenROAD's global-route
-estimate in ``route-1``. Hold is at the fast corner. DRC is the detailed
-router's marker count.
+corner, with ideal clocks in the placement runs, OpenROAD's global-route
+estimate in ``route-1`` and the sign-off command's figures in ``route-2``.
+Hold is at the fast corner (``route-2``: the worst of all corners). DRC is
+the detailed router's marker count, and in ``route-2`` also the sign-off
+deck's count.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +51,13 @@ router's marker count.
      - 20,441 after two passes
      - not recorded
      - route-1.rst
+   * - ``route-2``
+     - 2bdd0ee to detailed route, 313a9f7 after
+     - GDS and a whole sign-off verdict (SIGNOFF OPEN)
+     - +7.3
+     - 0
+     - -32.1
+     - 0
+     - 351 (router), 83 (deck)
+     - 8,750
+     - route-2.rst

@@ -8,91 +8,114 @@ delivers them to the lanes five cycles later, while it writes one lane result
 and one load return per cycle. It is one flat level, `poyang_rf`, built for
 1.0 GHz on ASAP7 with M8 and M9 removed.
 
-![placement](runs/place.png)
+![layout](runs/route-2-layout.png)
 
-The picture is the placed design of run `route-1` (`runs/route-1.rst`),
-made from the scripts of commit 8f7f1ad on the RTL frozen at 28cc5c8. The
-figures below come from that run unless a row says otherwise.
+The picture is the routed design of run `route-2` (`runs/route-2.rst`), M3
+in blue and M4 in red, streamed from its GDS. The run is a `make signoff`
+from an empty `build/`: its stages to detailed route ran from the scripts
+of commit 2bdd0ee, and the ECO stage, final stage, GDS, own checks and
+sign-off from those of commit 313a9f7 (see the run record). The figures
+below come from that run.
 
 ## Status
 
-The design is **not signed off**, and no whole sign-off verdict exists yet.
+The design is **not signed off**. The whole sign-off run of `route-2`, in
+both modes, `func` and `shift`, at the three corners of the limits, ends
+**SIGNOFF OPEN**: every check that fails stands in `signoff/pending` with its
+figure and cause, and those rows are the closure backlog. All the
+project's own checks pass.
 
-Run `route-2` (a clean `make signoff` from an empty `build/`, scripts of
-commit 2bdd0ee, current RTL) went through synthesis (37,812 cells),
-placement (40,919 cells, 7,358 taps, setup +6.5 ps ideal), the clock tree
-(macro lead 74 ps, 14,202 hold buffers, setup -10.6 / hold -5.9 ps),
-global route with no overflow (setup -26.6 ps, TNS -135 ps, hold -44.2 ps,
-estimates) and detailed route to its twenty-pass bound: 48,919 markers
-after the first pass, 19,324 after the second, 195 after the fifteenth,
-and 351 left at the end. The final stage then stopped: `filler_placement`
-found no filler for the RVT rows (DPL-0050), because the fill list names
-only the LVT fillers. So there is no GDS, and the layout, timing and deck
-checks of `signoff` have not run. This is the first item to fix: name the
-fillers of all three Vt flavours in `flow/final.tcl`.
+Closed: the function checks (design, bench, coverage 100% of lines and
+branches, mutants, gate-level simulation, equivalence, crossings, RTL),
+the structure, size, placement, macros, grid, parasitics, corners, power,
+SDC and constraint checks, and setup at every corner (after two threshold
+swaps in the ECO stage).
 
-Written but not yet run on a routed database: the ECO stage
-(`flow/eco.tcl`, between `route` and `final`: extraction, sizing for
-setup, hold buffers, incremental global route, detailed route of the
-changed nets; its steps up to the incremental global route ran once on a
-routed trial database) and the hand-off views (`flow/views.tcl`, `make
-views`). The congestion map (`make congestion`) ran on run `route-2`.
+Open (figures from `route-2`, causes in `signoff/pending`):
+
+- Hold: -32.1 ps at SS (312 endpoints), -28.3 ps at TT, -30.7 ps at FF
+  (346). The worst FF paths end on `u_write_path.wb_in_data`, whose clock
+  leaf arrives about 130 ps after the port reference; the worst SS path
+  ends on a crossbar select flop's scan input.
+- Port skew: 92.6 ps at SS against 50 ps, on the same late leaf (187 of
+  3,436 port registers).
+- Routing, DRC and LVS: 351 router markers, 83 deck markers and 20 shorts,
+  nearly all in one packed spot of 18 x 12 um in the channel between the
+  lo macros of banks 2 and 3 (758 cells).
+- Slew: 745 pins over 320 ps at SS, the select inputs of the write-data
+  muxes at the macro pins (a BUFx2 driving 8 loads over about 100 um).
+- Port buffers: 62 input ports drive logic with no buffer between.
+- Static IR drop on VSS: 3.70% against 3%, along the bottom edge, 40 um
+  and more from the first row of VSS bumps.
+- The record of the sign-off figures (`runs/signoff.csv`) is not yet
+  written.
 
 The design is one level, so flat timing is the level's own timing and no
 separate flat-timing script is needed.
 
 RTL freeze: the RTL was frozen at commit 28cc5c8. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit
-message. One change has been made since, after run `route-1` and without a
-layout of its own yet: a copy of the crossbar select register for each lane
-slice (see Open items).
+message. One change has been made since, with such a reason: a copy of the
+crossbar select register for each lane slice (commit 9428ef7), which run
+`route-2` is the first layout of.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1000 ps | -10.0 ps after the tree, -114.5 ps at global route (estimates) | run `route-1` |
-| hold at FF | 0 ps | +6.5 ps after the tree, -8.9 ps at global route (estimates) | run `route-1` |
+| core clock, setup at SS | 1000 ps | +7.3 ps (TT +105.7, FF +159.9) | sign-off, run `route-2` |
+| hold, every corner | 0 ps | -32.1 ps at SS, -28.3 at TT, -30.7 at FF | sign-off, run `route-2` |
+| port skew | at most 50 ps | 92.6 ps at SS | sign-off, run `route-2` |
+| static IR drop per rail | at most 3% | VSS 3.70% (25.9 mV); VDD within | sign-off, run `route-2` |
+| DRC | clean | 83 markers in 9 rules (deck, 200 of 1,000 windows) | sign-off, run `route-2` |
+| LVS (connectivity) | clean | 20 shorts | sign-off, run `route-2` |
+| detailed-router markers | 0 | 351 after 21 passes | run `route-2` |
+| max slew | 320 ps | 745 pins over at SS (worst 583 ps) | sign-off, run `route-2` |
 | dispatch rate on the sustained workload | at least 90% | 92% (model 92%) | bench `+test=workload` |
 | load-return rate on the sustained workload | at least 90% | 93% (model 93%) | bench `+test=workload` |
 | latency, issue to lanes | at most 5 cycles | 5 | bench `+test=workload` |
-| SLVT share of cells | at most 28% | 13.6% after placement | run `route-1` |
-| utilization at the floorplan, over the L | about 46% | 46.2% (scan stage) | run `route-1` |
-| static IR drop per rail | at most 3% | not yet judged (estimate 2.67% and 2.93% in run `place-1`) | |
-| grid share of M6 and M7 tracks | (statement) | M6 23.9%, M7 12.6% across the block | grid stage, run `route-1` |
-| macro clock lead at FF | at least 60 ps | 72 ps | tree stage, run `route-1` |
-| hold buffers | (report) | 14,367 | clock tree stage, run `route-1` |
-| global route overflow | 0 | 0 | run `route-1` |
-| DRC, LVS | clean | not yet run | |
-| placed cells | about 52,000 planned | 41,299 and 7,358 taps after placement | run `route-1` |
+| line and branch coverage | at least 90% | 100% and 100% | sign-off, run `route-2` |
+| mutants | pass | 100% (control 95%) | sign-off, run `route-2` |
+| SLVT share of cells | at most 28% | 10.1% of 57,445 cells | own check, run `route-2` |
+| utilization at the floorplan, over the L | about 46% | 46.4% (scan stage); 50.4% final with taps | own check, run `route-2` |
+| grid share of M6 and M7 tracks | (statement) | M6 24.0%, M7 12.7% of the core | own check, run `route-2` |
+| macro clock lead at FF | at least 60 ps | 74 ps | tree stage, run `route-2` |
+| hold buffers | (report) | 14,202 | clock tree stage, run `route-2` |
+| global route overflow | 0 | 0 | run `route-2` |
+| power at the sign-off corner | (report) | 131.7 mW (macros 95.0 mW) | sign-off, run `route-2` |
+| placed cells | about 52,000 planned | 57,445 with taps and hold buffers | sign-off, run `route-2` |
 
 ## Open items
 
-- The worst setup path runs from a crossbar select flop to a collector.
-  Each of the 24 select bits drives 512 AND-OR cells along the whole
-  datapath band, through about 550 ps of buffered wire. It read -114.5 ps
-  at global route. The RTL now has a copy of the select register for each
-  lane slice, as the write path already had. In a side run from the same
-  scripts (through the clock tree stage only), that change took the worst
-  setup slack after the tree from -10.0 to +4.7 ps. Run `route-1` was made
-  before it, so the next run is the first layout of the current RTL.
-- Timing is not repaired after the clock tree stage. Repair on
-  global-route parasitics did not end its first pass (17 minutes for setup,
-  8 for hold), and the ECO stage on the routed database is not written
-  yet. Hold read -8.9 ps at global route on 1,271 endpoints.
-- The clock tree stage inserts 14,367 hold buffers (3.2% of the area).
-  Most sit on scan inputs between clock-gate branches and on the
-  write-back and load-return data inputs.
-- Detailed routing does not converge yet (20,441 markers after two passes)
-  and is bounded to twenty passes. Its cause has not been read.
-- `make signoff` has not yet run from an empty `build/`. Run `route-1` was
-  made stage by stage, with two steps by hand that its record names.
-- Mutants pass their bars (30 of 30, 19 of 20). One survivor answers APB
-  one `pclk` cycle later, within the specification's bound of 8 cycles,
-  which fixes no exact cycle. Of the survivors of earlier draws, counter
-  bit 21 is reached by a run of 2^21 cycles (11.5 s) that is not in the
-  bench list, bit 27 needs about 134 million events, and the bank enable
-  during reset, the arbiter's reset turn and the c-port merge of an unused
-  source cannot be seen at the ports.
-- The hand-off views (LEF abstract, Liberty, SPEF) are not built yet.
+The closure backlog is `signoff/pending`. The first fixes that the run
+points to, for the next layout (`runs/route-2.rst`, For the next run):
+
+- a density limit or partial blockage over the macro channels, so that the
+  write-data muxes and their buffers spread out of the packed spot;
+- a rebalanced register tree around the late leaf of
+  `u_write_path.wb_in_data`, then hold repair at the routed corners;
+- design repair for slew on global-route parasitics;
+- a row of VSS bumps near the bottom edge;
+- detailed route bounded at pass 16 (117 markers there in `route-2`, and
+  2 hours 40 minutes less).
+
+Other open items:
+
+- The ECO stage repairs setup by threshold swaps only. A form that sized
+  cells and added hold buffers sent the detailed router back over the
+  whole design and was dropped (`runs/route-2.rst`, ECO).
+- Detailed routing is most of a run: 5 hours 25 minutes in `route-2`, the
+  passes after the twelfth on little more than one core.
+- The hand-off views (`make views`: Liberty at each corner, each in its
+  own session, LEF abstract, SDC, netlist, SPEF, GDS) are written but not
+  yet built.
+- Mutants pass their bars (100%, control 95%). The control survivor of
+  run `route-2` is mutant 97: `u_cdc.request` inverted in
+  `request & acknowledge_p`, in the logic of `u_cdc.answered`
+  (rtl/rf_cdc.v), which the bench does not yet tell apart; it needs a
+  better test. Of the survivors of earlier draws, counter bit 21 is reached
+  by a run of 2^21 cycles (11.5 s) that is not in the bench list, bit 27
+  needs about 134 million events, and the bank enable during reset, the
+  arbiter's reset turn and the c-port merge of an unused source cannot be
+  seen at the ports.
 
 ## Layout of the repository
 
@@ -129,13 +152,15 @@ and the floorplan check.
     make signoff
 
 rebuilds every stage from an empty `build/` to GDS (synthesis, floorplan,
-scan, pins, grid, placement, clock tree, timing repair, global and detailed
-route, fill, GDS), runs the project's own checks (scan shift, Vt mix,
+scan, pins, grid, placement, clock tree, hold repair, global and detailed
+route, the threshold-swap ECO, fill, GDS), runs the project's own checks (scan shift, Vt mix,
 utilization, pin edges, GDS layers and kit origin, floorplan, four-state
 reset, grid share, bench figures) and `signoff run signoff/poyang_rf.toml`
-in both modes at both corners, and fails when an own check fails without a
-row in `signoff/pending`. It takes hours.
+in both modes at the three corners of the limits (SS, TT, FF), and fails when an own check fails without a
+row in `signoff/pending`. It took about seven and a half hours at 8 threads
+in run `route-2`, five and a half of them in detailed route.
 
 Other targets: `make model` (reference-model figures for one, two and three
 collectors), `make one-collector`, and each stage by name (`make synth`,
-`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `final`, `gds`).
+`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `final`, `gds`),
+`make congestion` (the global route's congestion map) and `make views`.
