@@ -106,10 +106,13 @@ higher. The last pass:
    eolKeepOut           0     33      0     21      0     21      0     12      0      3      0      6
 
 347 of the 351 markers lie in one spot of 18 x 12 um (x 140 to 158, y 54
-to 66 um), in the channel between the lo macros of banks 2 and 3. There
-the placement packed 758 cells: 348 OAI22x1 (write-data muxes at the macro
-pins), 176 BUFx2, 97 BUFx16f and 24 BUFx12f. The placement gives the
-channels no density limit.
+to 66 um), in the channel between the lo macros of banks 2 and 3. 758
+cells stand there: 348 OAI22x1 (write-data muxes at the macro pins), 176
+BUFx2, 97 BUFx16f and 24 BUFx12f, the big buffers on the long write-data
+nets. The same band of the neighbouring channels holds as many cells (855
+and 840 in 24 x 12 um, of the same kinds) and routed clean, so the count
+alone does not explain the spot; its cause has not been found yet. 17 of
+the markers involve VDD or VSS, and 68 a net on a macro pin.
 
 ECO
 ---
@@ -230,15 +233,16 @@ deck's DRC ran on 200 of the die's 1,000 windows (its note); 153,559
 markers in 18 rules that stock blocks break too are not judged.
 
 Every open item stands in signoff/pending with its figure and cause. All
-but IR, port buffers and the record come from three places: the packed
-channel spot (routing, DRC, LVS), the OAI22x1 write-data mux selects (slew)
+but IR, port buffers and the record come from three places: the channel
+spot (routing, DRC, LVS), the OAI22x1 write-data mux selects (slew)
 and the late clock leaf of u_write_path.wb_in_data (hold and port skew).
 
 For the next run
 ----------------
 
-- The channel spot: a density limit or partial blockage over the macro
-  channels, so that the write-data muxes and their buffers spread.
+- The channel spot: find why the router fails there and not in the
+  other channels (pin access at the macro edge, the grid's stacks, the
+  big write-data buffers), before any change to the placement.
 - The late leaf: rebalance the register tree around
   clkbuf_leaf_194_clk_regs, then repair hold at the routed corners.
 - Select nets of the write-data muxes: design repair (slew) on global-route

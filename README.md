@@ -40,8 +40,9 @@ Open (figures from `route-2`, causes in `signoff/pending`):
 - Port skew: 92.6 ps at SS against 50 ps, on the same late leaf (187 of
   3,436 port registers).
 - Routing, DRC and LVS: 351 router markers, 83 deck markers and 20 shorts,
-  nearly all in one packed spot of 18 x 12 um in the channel between the
-  lo macros of banks 2 and 3 (758 cells).
+  nearly all in one spot of 18 x 12 um in the channel between the lo
+  macros of banks 2 and 3. The other channels hold as many cells there and
+  routed clean; the cause is not found yet.
 - Slew: 745 pins over 320 ps at SS, the select inputs of the write-data
   muxes at the macro pins (a BUFx2 driving 8 loads over about 100 um).
 - Port buffers: 62 input ports drive logic with no buffer between.
@@ -88,8 +89,8 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 The closure backlog is `signoff/pending`. The first fixes that the run
 points to, for the next layout (`runs/route-2.rst`, For the next run):
 
-- a density limit or partial blockage over the macro channels, so that the
-  write-data muxes and their buffers spread out of the packed spot;
+- the cause of the channel spot, which the cell count alone does not
+  explain;
 - a rebalanced register tree around the late leaf of
   `u_write_path.wb_in_data`, then hold repair at the routed corners;
 - design repair for slew on global-route parasitics;
