@@ -78,6 +78,8 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 | SLVT share of cells | at most 28% | 10.1% of 57,445 cells | own check, run `route-2` |
 | utilization at the floorplan, over the L | about 46% | 46.4% (scan stage); 50.4% final with taps | own check, run `route-2` |
 | grid share of M6 and M7 tracks | (statement) | M6 24.0%, M7 12.7% of the core | own check, run `route-2` |
+| clock insertion delay at FF | (report) | mean 278 ps, 46 to 329 ps over 9,134 clock pins | clock tree stage, run `route-2` |
+| clock skew | (report) | 135.2 ps; clock slew 33.7 ps | sign-off, run `route-2` |
 | macro clock lead at FF | at least 60 ps | 74 ps | tree stage, run `route-2` |
 | hold buffers | (report) | 14,202 | clock tree stage, run `route-2` |
 | global route overflow | 0 | 0 | run `route-2` |
