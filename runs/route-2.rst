@@ -254,6 +254,13 @@ For the next run
 What was not checked
 --------------------
 
-- ``make views`` (the hand-off views) did not run.
+- The hand-off views: ``make views`` ran once after the sign-off run, on
+  the same final database (about 5 minutes), and wrote both timing
+  models, the LEF abstract and the SDC (``views: timing model
+  poyang_rf_slow.lib``, ``... poyang_rf_fast.lib``, ``LEF abstract
+  poyang_rf.lef, SDC poyang_rf_func.sdc``). The clock-to-output arc of
+  ``dsp_valid`` reads 649 ps in the slow model and 417 ps in the fast one,
+  so each corner kept its own delays. No other check of the views was
+  made, and they are not used by any sign-off check.
 - The IR figure is the sign-off command's static analysis with 28 VDD
   and 28 VSS bumps as ideal sources; no dynamic analysis was run.

@@ -108,8 +108,10 @@ Other open items:
 - Detailed routing is most of a run: 5 hours 25 minutes in `route-2`, the
   passes after the twelfth on little more than one core.
 - The hand-off views (`make views`: Liberty at each corner, each in its
-  own session, LEF abstract, SDC, netlist, SPEF, GDS) are written but not
-  yet built.
+  own session, LEF abstract, SDC, netlist, SPEF, GDS) were built once from
+  the final database of run `route-2`, outside `make signoff`; no check of
+  the sign-off command judges them. Clock to `dsp_valid` reads 649 ps in
+  the slow view and 417 ps in the fast one.
 - Mutants pass their bars (100%, control 95%). The control survivor of
   run `route-2` is mutant 97: `u_cdc.request` inverted in
   `request & acknowledge_p`, in the logic of `u_cdc.answered`
