@@ -232,6 +232,13 @@ coverage 100% of lines and branches, mutants 100% (control 95%). The
 deck's DRC ran on 200 of the die's 1,000 windows (its note); 153,559
 markers in 18 rules that stock blocks break too are not judged.
 
+A second whole run on the same build, ``signoff run
+signoff/poyang_rf.toml -j 8 --record``, wrote runs/signoff.csv (16
+figures, committed as the command wrote it) and gave the same results
+check for check, but ended SIGNOFF FAIL on one line, ``fail pending/*:
+nothing fails under the pending row poyang_rf:record: remove the row``,
+since a recording run has nothing to compare. The row was then removed.
+
 Every open item stands in signoff/pending with its figure and cause. All
 but IR, port buffers and the record come from three places: the channel
 spot (routing, DRC, LVS), the OAI22x1 write-data mux selects (slew)

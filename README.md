@@ -48,8 +48,6 @@ Open (figures from `route-2`, causes in `signoff/pending`):
 - Port buffers: 62 input ports drive logic with no buffer between.
 - Static IR drop on VSS: 3.70% against 3%, along the bottom edge, 40 um
   and more from the first row of VSS bumps.
-- The record of the sign-off figures (`runs/signoff.csv`) is not yet
-  written.
 
 The design is one level, so flat timing is the level's own timing and no
 separate flat-timing script is needed.
@@ -135,7 +133,7 @@ Other open items:
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | seven-layer platform derivation, the floorplan check and the own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records and the layout pictures |
+| `runs/` | run table, run records, the layout pictures, and `signoff.csv`, the sign-off figures of run `route-2` as `signoff run --record` wrote them (the `record` check compares later runs with it) |
 
 ## Tools
 
