@@ -113,8 +113,11 @@ Other open items:
 - Mutants pass their bars (100%, control 95%). The control survivor of
   run `route-2` is mutant 97: `u_cdc.request` inverted in
   `request & acknowledge_p`, in the logic of `u_cdc.answered`
-  (rtl/rf_cdc.v), which the bench does not yet tell apart; it needs a
-  better test. Of the survivors of earlier draws, counter bit 21 is reached
+  (rtl/rf_cdc.v). By reasoning, not by a run: it raises the transfer's
+  done one `pclk` cycle later (once the request has fallen), so
+  `apb_pready` comes one cycle later, which the specification's bound of
+  8 `pclk` cycles allows; a test of the specification cannot tell it apart,
+  and it stays listed as a weakness of the draw. Of the survivors of earlier draws, counter bit 21 is reached
   by a run of 2^21 cycles (11.5 s) that is not in the bench list, bit 27
   needs about 134 million events, and the bank enable during reset, the
   arbiter's reset turn and the c-port merge of an unused source cannot be
