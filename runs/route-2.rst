@@ -237,7 +237,14 @@ signoff/poyang_rf.toml -j 8 --record``, wrote runs/signoff.csv (16
 figures, committed as the command wrote it) and gave the same results
 check for check, but ended SIGNOFF FAIL on one line, ``fail pending/*:
 nothing fails under the pending row poyang_rf:record: remove the row``,
-since a recording run has nothing to compare. The row was then removed.
+since a recording run has nothing to compare. The row was then removed
+(commit b27c3b9), and a third whole run on the same build, ``signoff run
+signoff/poyang_rf.toml -j 6``, ended:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN poyang_rf (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every open item stands in signoff/pending with its figure and cause. All
 but IR, port buffers and the record come from three places: the channel

@@ -23,7 +23,10 @@ The design is **not signed off**. The whole sign-off run of `route-2`, in
 both modes, `func` and `shift`, at the three corners of the limits, ends
 **SIGNOFF OPEN**: every check that fails stands in `signoff/pending` with its
 figure and cause, and those rows are the closure backlog. All the
-project's own checks pass.
+project's own checks pass. A later run of the sign-off command on the same
+build, after its figures were recorded in `runs/signoff.csv`, ends SIGNOFF
+OPEN with 22 checks passed, the record among them. Continuous integration
+(`.ci/run`) passed on commit b27c3b9.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
