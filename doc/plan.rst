@@ -267,9 +267,11 @@ kit's, unchanged.
 The grid takes 23.9% of the M6 tracks and 12.6% of the M7 tracks across the
 block, and 24.0% of M6 over the macro field, below the cap of about half
 that keeps M6 free for the sideways spread of read data. We assume bumps of
-each rail on a 50 um pitch with VDD and VSS staggered by 25 um in both
-directions (28 of each over the L), and the IR analysis feeds the grid at
-those points only. The static drop limit is 3% per rail with 3 mW per macro
+each rail on a 50 um pitch, in rows 20 um from the bottom edge and 50 um
+apart, with VSS 25 um along the row from VDD (28 of each over the L), and
+the IR analysis feeds the grid at those points only. The first layout had
+the VSS rows 25 um higher, and its drop on VSS (3.70%, run route-2) lay
+along the bottom edge, 45 um from the nearest VSS bump. The static drop limit is 3% per rail with 3 mW per macro
 at full access. An estimate with OpenROAD's own analysis (slow-corner
 libraries, 0.2 input activity, 3 mW per macro, feeds at the bumps only) gave
 2.67% on VDD and 2.93% on VSS for this grid, and 4.3% and 4.5% for a grid

@@ -59,10 +59,11 @@ proc mean {values} {
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
 estimate_parasitics -placement
+
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 optimize_mirroring

@@ -27,15 +27,15 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 # before the next estimate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 # Neither setup nor hold is repaired here. On global-route parasitics the
-# setup repair ran 17 minutes and the hold repair 8 minutes without ending
-# their first pass (198 and 1,271 endpoints, -114 and -10 ps), so both are
-# left to the routed and extracted design.
+# hold repair ran 37 minutes without ending its first pass (2,827
+# endpoints, -45 ps), and in run route-2 the setup repair ran 17 minutes
+# without ending its first, so both are left to the routed design.
 
 # ANTENNAS
 
@@ -70,10 +70,5 @@ close $summary
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports/grt_setup_endpoints.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $reports/grt_hold_endpoints.txt
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 > $reports/grt_setup_path.txt
-
-# The routing congestion map, one line per tile
-if {[catch {gui::dump_heatmap Routing $reports/grt_congestion_map.csv} message]} {
-    puts "grt: no congestion map: $message"
-}
 
 write_stage grt

@@ -114,8 +114,10 @@ puts [format "pdn: grid takes %.1f%% of the M6 tracks and %.1f%% of the M7 track
 # BUMPS
 
 # Feed points for the IR analysis: VDD on a 50 um lattice that starts on
-# the first VDD strap, VSS on the same lattice moved by 25 um both ways.
-# A point is kept when it lies on an M7 strap of its net inside the L.
+# the first VDD strap, VSS on the same rows moved by 25 um along them. With
+# VSS rows 25 um higher, the datapath band along the bottom edge lay 45 um
+# from a VSS bump and dropped 3.7% (run route-2). A point is kept when it
+# lies on an M7 strap of its net inside the L.
 set m7 [$tech findLayer M7]
 proc on_strap {net_name x y} {
     global block m7 dbu
@@ -142,7 +144,7 @@ foreach wire [[$block findNet VDD] getSWires] {
 }
 
 set channel [open $flow_dir/bumps.txt w]
-foreach {net_name dx dy} {VDD 0 20 VSS 25 45} {
+foreach {net_name dx dy} {VDD 0 20 VSS 25 20} {
     set points {}
     for {set y $dy} {$y < $die_height} {set y [expr {$y + 50}]} {
         for {set x [expr {$first_vdd + $dx}]} {$x < $die_width} {set x [expr {$x + 50}]} {

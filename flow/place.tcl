@@ -93,10 +93,22 @@ while {[llength $loads] > 8 && $level < [llength $levels]} {
     incr level
 }
 
+# PORT BUFFERS
+
+# Every switching input gets a buffer at its pin, so that the load behind a
+# port is one known input and the hold buffers added later sit behind it.
+# Clock inputs are left to the tree.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # REPAIR
 
+# repair_design judges slew at the driver. On the write-data nets, where a
+# BUFx2 feeds the muxes at eight macros over 200 um of wire, the far pins
+# then read up to 75 ps over the 320 ps limit while the driver reads 309 ps
+# (1,113 pins on this stage's estimate). A margin of a fifth cleared every
+# one of them.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 

@@ -10,9 +10,10 @@ if {![grt::have_routes]} {
     error "route: the database holds no global route"
 }
 set_propagated_clock [all_clocks]
-# The layers come from set_routing_layers. Twenty passes bound the run
-# time; markers that remain are left to the checker's report.
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 20 -drc_report_iter_step 10 -verbose 1
+# The layers come from set_routing_layers. In run route-2 the markers were
+# fewest after the seventeenth pass, and the three passes after it took 2
+# hours 40 minutes and ended with more, so seventeen passes bound the run.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 17 -drc_report_iter_step 10 -verbose 1
 
 check_antennas -report_file $reports/route_antennas.txt
 if {![design_is_routed]} {

@@ -88,11 +88,11 @@ sources.VDD = [
     ["M7", 8.08, 170.0], ["M7", 58.08, 170.0], ["M7", 8.08, 220.0], ["M7", 58.08, 220.0],
 ]
 sources.VSS = [
-    ["M7", 33.08, 45.0], ["M7", 83.08, 45.0], ["M7", 133.08, 45.0], ["M7", 183.08, 45.0],
-    ["M7", 233.08, 45.0], ["M7", 283.08, 45.0], ["M7", 333.08, 45.0], ["M7", 383.08, 45.0],
-    ["M7", 33.08, 95.0], ["M7", 83.08, 95.0], ["M7", 133.08, 95.0], ["M7", 183.08, 95.0],
-    ["M7", 233.08, 95.0], ["M7", 283.08, 95.0], ["M7", 333.08, 95.0], ["M7", 383.08, 95.0],
-    ["M7", 33.08, 145.0], ["M7", 83.08, 145.0], ["M7", 133.08, 145.0], ["M7", 183.08, 145.0],
-    ["M7", 233.08, 145.0], ["M7", 283.08, 145.0], ["M7", 333.08, 145.0], ["M7", 383.08, 145.0],
-    ["M7", 33.08, 195.0], ["M7", 83.08, 195.0], ["M7", 33.08, 245.0], ["M7", 83.08, 245.0],
+    ["M7", 33.08, 20.0], ["M7", 83.08, 20.0], ["M7", 133.08, 20.0], ["M7", 183.08, 20.0],
+    ["M7", 233.08, 20.0], ["M7", 283.08, 20.0], ["M7", 333.08, 20.0], ["M7", 383.08, 20.0],
+    ["M7", 33.08, 70.0], ["M7", 83.08, 70.0], ["M7", 133.08, 70.0], ["M7", 183.08, 70.0],
+    ["M7", 233.08, 70.0], ["M7", 283.08, 70.0], ["M7", 333.08, 70.0], ["M7", 383.08, 70.0],
+    ["M7", 33.08, 120.0], ["M7", 83.08, 120.0], ["M7", 133.08, 120.0], ["M7", 183.08, 120.0],
+    ["M7", 233.08, 120.0], ["M7", 283.08, 120.0], ["M7", 333.08, 120.0], ["M7", 383.08, 120.0],
+    ["M7", 33.08, 170.0], ["M7", 83.08, 170.0], ["M7", 33.08, 220.0], ["M7", 83.08, 220.0],
 ]

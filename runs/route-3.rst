@@ -1,0 +1,92 @@
+Run route-3: slew margin, port buffers, VSS bump rows
+=====================================================
+
+``make`` in a fresh checkout with an empty ``build/``, at 8 threads, with
+the scripts of the commit that this record came with. The RTL is that of
+run ``route-2``. The changes against ``route-2`` come from its sign-off
+report, one for each open item whose cause was known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - open item in route-2
+     - cause
+     - change
+   * - slew, 745 pins over 320 ps at SS
+     - repair_design judges slew at the driver, and a BUFx2 on a
+       write-data net read 309 ps there while its far loads read up to
+       394 ps (placement estimate, 1,113 pins over)
+     - ``repair_design -slew_margin 20`` in the placement, clock tree and
+       global-route stages; it cleared all 1,113 at the placement stage
+       for 897 buffers
+   * - port buffers, 62 inputs
+     - the flow inserted none
+     - ``buffer_ports -inputs`` (BUFx2) before the first repair
+   * - IR drop on VSS, 3.70%
+     - the first VSS bump row lay 45 um above the bottom edge
+     - VSS bumps on the VDD rows (y = 20, 70, 120, 170, 220 um), 25 um
+       along them; the sign-off sources follow
+   * - detailed route, 5 h 25 min
+     - the passes after the seventeenth took 2 h 40 min and ended with
+       more markers
+     - 17 passes
+
+Ideas judged before routing and dropped
+---------------------------------------
+
+Each was tried on a copy of this run's databases and measured at the
+placement or global-route estimate. None is in the flow.
+
+- Hold repair on global-route parasitics, after the design repair of the
+  global-route stage: 37 minutes on one core without ending its first
+  pass (2,827 endpoints, worst -45.0 ps, total -19.9 ns). Stopped.
+- Hold repair at the clock tree stage against a trial global route, with
+  each register's loss of hold slack between the placement estimate and
+  the trial route added as hold uncertainty on its clock pin (5,352 pins,
+  up to 48.5 ps): 5,557 more hold buffers (19,533), and the worst hold
+  slack on global-route parasitics fell from -41.0 to -93.3 ps, on the
+  scan inputs of ``u_write_path.wb_in_data`` whose repair the resizer
+  gave up (RSZ-0064).
+- Port skew: with the registers on port paths (3,415, from the iss, lr
+  and wb inputs and the iss, lr and dsp outputs) the clock tree stage's
+  estimate reads -46 to +46 ps about the mean at SS, within the 50 ps
+  limit, while the same tree on global-route parasitics reads -53 to
+  +73 ps and with the kit's clock wire estimate -67 to +98 ps; route-2's
+  sign-off read 92.6 ps. The late registers hang on clock leaves in the
+  bottom band (for example ``clkbuf_leaf_195_clk_regs`` at y = 2 um,
+  ``u_write_path.wb_in_data``), fed from a level-4 node of the tree at
+  y = 114 um through a repeater at y = 60 um that drives twelve leaves:
+  92 ps of wire between the repeater and the leaf. Giving the late
+  leaves a buffer of their own beside the repeater or part way to them
+  left the late side at +97 to +111 ps. The tree builder's
+  ``-obstruction_aware`` gave the same tree, and the kit's clock wire
+  estimate in place of M5's gave the same topology with the same spread.
+
+Stages to global route
+----------------------
+
+::
+
+   place: placed cells 43067 (and 7358 taps), cell area 7638 um2
+   place: utilization over the L 48.4% (cells, taps and macros over 67207 um2)
+   place: Vt: LVT 10800, RVT 26723, SLVT 5544 (12.9% of cells)
+   place: worst setup slack at the slow corner: clk 4.0 ps, pclk 4793.3 ps
+   tree: round 9: macro columns at 179 174 178 193 ps, request registers at 266 to 321 ps, lead 73 ps
+   cts: clock pins at the fast corner: min 46 mean 285 max 328 ps over 9134
+   cts: hold buffers 13976
+   cts: worst setup slack at the slow corner: clk -6.8 ps, pclk 4791.2 ps
+   cts: worst hold slack at the fast corner: clk -3.3 ps, pclk 10.2 ps
+   grt: worst setup slack at the slow corner: clk -17.7 ps, pclk 4791.4 ps
+   grt: worst hold slack at the fast corner: clk -40.2 ps, pclk 10.5 ps
+   grt: setup TNS -359.2 ps
+
+The placed cell area rose from 7,236 to 7,638 um2 (the slew buffers and
+the port buffers). The global route has no overflow (total use 24.11%,
+M2 27.68% to M7 10.33%, against 23.50% in route-2).
+
+On the global-route database, read again with its own parasitics: every
+input port but the clocks drives a buffer only, and 10 pins are over the
+320 ps slew limit at SS (745 in route-2's sign-off). The worst is
+``wire14624/A`` at 549 ps, a repeater on a write-data net driven by a
+BUFx2 at the channel between the lo macros of banks 2 and 3; the ten are
+all repeater inputs on such nets. They are not repaired in this run.
