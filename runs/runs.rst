@@ -61,3 +61,13 @@ deck's count.
      - 351 (router), 83 (deck)
      - 8,750
      - route-2.rst
+   * - ``route-3``
+     - 4cff671
+     - global route (detailed route running)
+     - -17.7 (global route)
+     - -359
+     - -40.2
+     - 0
+     - not yet
+     - 7,638 (placed)
+     - route-3.rst

@@ -89,17 +89,30 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 
 ## Open items
 
-The closure backlog is `signoff/pending`. The first fixes that the run
-points to, for the next layout (`runs/route-2.rst`, For the next run):
+The closure backlog is `signoff/pending`, whose figures are from run
+`route-2`. Run `route-3` (`runs/route-3.rst`, commit 4cff671) is the next
+layout: it adds a slew margin to design repair, a buffer on every input
+port, VSS bumps on the VDD rows and a bound of seventeen router passes.
+At its global route it has no overflow, 10 pins over the slew limit
+(against 745 in `route-2`'s sign-off) and no unbuffered input; its
+detailed route, final stage and sign-off had not finished when this was
+written, so no sign-off figure of it stands here.
+
+Still without a fix:
 
 - the cause of the channel spot, which the cell count alone does not
-  explain;
-- a rebalanced register tree around the late leaf of
-  `u_write_path.wb_in_data`, then hold repair at the routed corners;
-- design repair for slew on global-route parasitics;
-- a row of VSS bumps near the bottom edge;
-- detailed route bounded at pass 16 (117 markers there in `route-2`, and
-  2 hours 40 minutes less).
+  explain (the placement density there matches the other channels);
+- port skew and the hold misses on `u_write_path.wb_in_data`: the late
+  registers hang on clock leaves in the bottom band, fed from a node of
+  the tree at y = 114 um through a repeater at y = 60 um (92 ps of wire).
+  The clock tree stage's estimate with M5 clock wires reads the port
+  registers within 46 ps of their mean, the global route 73 ps and the
+  kit's clock wire estimate 98 ps, so the stage does not see the miss.
+  A tree of its own for the bottom band is the next idea; splitting the
+  leaves' nets did not help (`runs/route-3.rst`);
+- hold repair after the global route: on global-route parasitics it did
+  not end its first pass in 37 minutes, and hold uncertainty taken from
+  a trial route made the worst slack worse.
 
 Other open items:
 
