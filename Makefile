@@ -15,13 +15,14 @@ export PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place tree cts grt route eco final gds picture congestion views check-floorplan FORCE
+.PHONY: platform synth floorplan place clock_main tree cts grt route eco final gds picture congestion views check-floorplan FORCE
 .SECONDARY:
 
 platform: $(PLATFORM_DIR)/removed.txt
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+clock_main: $(FLOW_DIR)/clock_main.odb
 tree: $(FLOW_DIR)/tree.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
@@ -88,7 +89,9 @@ $(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(STAG
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/global_place.odb flow/place.tcl flow/picture.py flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/place.odb flow/tree.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/clock_main.stamp: $(FLOW_DIR)/place.odb flow/clock_main.tcl flow/outline.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/clock_main.odb flow/tree.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/tree.odb flow/cts.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))

@@ -122,6 +122,17 @@ so a level-four buffer could sit 110 um from its leaves, which gave one leaf
 it. The builder therefore puts a buffer every 40 um on those nets and
 repairs long clock nets.
 
+The datapath band below the macro rows still hung on 130 to 180 um of wire
+from a level-four buffer over the macro field, and its port registers were
+the late side of the port skew (92.6 ps at sign-off in run route-2). The
+band's sinks (930, with 160 clock gates) therefore get a tree of their own,
+from a BUFx24 root beside the main tree's at the clock port. The tree
+builder stops when it runs twice in one session, so the main tree is built
+in a stage of its own (clock_main) and the band's in the tree stage. On the
+same placement the port registers then read -45 to +35 ps about their mean
+at SS on the stage's estimate, against -46 to +46, and -49 to +37 ps on
+global-route parasitics, against -53 to +73.
+
 The macros hang on a spine of their own that starts at the clock port. Each
 channel has one BUFx12f for the four clock pins in it and one BUFx12f that
 carries the clock on to the next channel. The spine reaches the near

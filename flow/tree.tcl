@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-read_stage place
+read_stage clock_main
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -7,36 +7,40 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $flow_dir/reports
 file mkdir $reports
 
-# The kit's clock wire estimate is nearly three times M5's resistance, and
-# the tree runs on M5 and above.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
+# BAND TREE
 
-# The tree builder puts the macros on a tree of their own and balances them
-# against the registers coarsely. They are taken off the clock before the
-# tree is built and hung on it afterwards, ahead of their request registers.
-set clk_net [[$block findBTerm clk] getNet]
-set macro_pins {}
-foreach iterm [$clk_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_pins $iterm
+# The tree builder stops with CTS-0065 when it runs a second time in one
+# session, so the main tree is built in the stage before
+# (flow/clock_main.tcl). The band's tree
+# takes its clock gates' nets too, since a listed net's gates get no tree
+# of their own. Dummy loads are left out: placing them crashed the builder
+# on these nets.
+set band_net [$block findNet clk_band]
+set band_nets [list [$band_net getName]]
+foreach iterm [$band_net getITerms] {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend band_nets [[$gated getNet] getName]
     }
 }
-foreach iterm $macro_pins {
-    $iterm disconnect
-}
-puts "tree: [llength $macro_pins] macro clock pins taken off the tree"
-
-# CLOCK TREE
-
+puts "tree: band tree over [llength $band_nets] nets"
 set_propagated_clock [all_clocks]
-# The tree's upper levels are placed for the whole core, so a level-four
-# buffer can sit 100 um from its leaves. Buffers every 40 um on those nets
-# keep the leaves' input slew sharp.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -clk_nets [join $band_nets " "] -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -distance_between_buffers 40 -balance_levels -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 40 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# The macro clock pins were taken off in the stage before.
+set clk_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins [$inst findITerm clk]
+    }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[info exists ::env(CTS_TREE_DB)]} {

@@ -90,3 +90,31 @@ input port but the clocks drives a buffer only, and 10 pins are over the
 ``wire14624/A`` at 549 ps, a repeater on a write-data net driven by a
 BUFx2 at the channel between the lo macros of banks 2 and 3; the ten are
 all repeater inputs on such nets. They are not repaired in this run.
+
+Kept for the next run
+---------------------
+
+A clock tree of its own for the datapath band, committed after this run's
+tree was built (so not in it): the 930 sinks below the lower macro row,
+with their 160 clock gates, hang on a BUFx24 root beside the main tree's
+at the clock port, and the tree builder builds the band's tree in a second
+stage, since it stops with CTS-0065 when run twice in one session (and
+crashed while placing dummy loads on the band's nets, so they are left
+out). On this run's placement, copied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port registers about their mean at SS (FF)
+     - one tree (this run)
+     - band tree
+   * - clock tree stage estimate, M5 clock wires
+     - -46 to +46 ps (-30 to +45)
+     - -45 to +35 ps (-28 to +22)
+   * - global-route parasitics
+     - -53 to +73 ps (-39 to +68)
+     - -49 to +37 ps (-32 to +25)
+
+The macro lead came out at 67 ps after three BUFx24 stages (73 ps in this
+run). Hold was not repaired in that trial, so its effect on the hold
+misses of ``u_write_path.wb_in_data`` is not known yet.

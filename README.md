@@ -103,13 +103,14 @@ Still without a fix:
 - the cause of the channel spot, which the cell count alone does not
   explain (the placement density there matches the other channels);
 - port skew and the hold misses on `u_write_path.wb_in_data`: the late
-  registers hang on clock leaves in the bottom band, fed from a node of
-  the tree at y = 114 um through a repeater at y = 60 um (92 ps of wire).
-  The clock tree stage's estimate with M5 clock wires reads the port
-  registers within 46 ps of their mean, the global route 73 ps and the
-  kit's clock wire estimate 98 ps, so the stage does not see the miss.
-  A tree of its own for the bottom band is the next idea; splitting the
-  leaves' nets did not help (`runs/route-3.rst`);
+  registers hung on clock leaves in the bottom band, fed from a node of
+  the tree at y = 114 um through a repeater at y = 60 um (92 ps of wire),
+  and the clock tree stage's estimate did not show it (46 ps against 73
+  on global-route parasitics). The flow now gives the band a tree of its
+  own (stages `clock_main` and `tree`, after run `route-3`'s tree was
+  built): on `route-3`'s placement the port registers read -49 to +37 ps
+  about their mean on global-route parasitics, against -53 to +73. No
+  routed run has it yet;
 - hold repair after the global route: on global-route parasitics it did
   not end its first pass in 37 minutes, and hold uncertainty taken from
   a trial route made the worst slack worse.
