@@ -118,3 +118,24 @@ out). On this run's placement, copied:
 The macro lead came out at 67 ps after three BUFx24 stages (73 ps in this
 run). Hold was not repaired in that trial, so its effect on the hold
 misses of ``u_write_path.wb_in_data`` is not known yet.
+
+Pictures
+--------
+
+``route-3-place.png`` is the placement stage's picture (flow/picture.py)
+and ``route-3-congestion.png`` the global route's use per tile of 10 x 10
+gcells (``scripts/maps``, made from this run's global-route database by
+the commands of ``make congestion``), in the bands of route-2's map:
+
+::
+
+   congestion: M2 usage 80.9% of capacity
+   congestion: M3 usage 78.8% of capacity
+   congestion: M4 usage 73.8% of capacity
+   congestion: M5 usage 68.2% of capacity
+   congestion: M6 usage 64.1% of capacity
+   congestion: M7 usage 51.7% of capacity
+   congestion: 3080 tiles, highest tile 100.0%
+
+The map is route-2's within a few tenths of a point on every layer; no
+tile is over 100%.
