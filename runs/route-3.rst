@@ -139,3 +139,41 @@ the commands of ``make congestion``), in the bands of route-2's map:
 
 The map is route-2's within a few tenths of a point on every layer; no
 tile is over 100%.
+
+Detailed route so far, and the cause of the channel spot
+--------------------------------------------------------
+
+Markers after each pass, at the time of this record (eleven passes of
+seventeen, about 2 hours 25 minutes in; the route, ECO, final stage, GDS
+and sign-off of this run were still to come):
+
+::
+
+   54405 21842 21489 6463 3635 2651 2271 1949 1656 1343 1231
+
+This is slower than route-2 (525 after its tenth pass). The router's
+report after the tenth pass puts the markers in tight clusters in the
+channels, not in the cell rows: 663 at x 328 to 332, y 54 to 64 um in the
+channel between the hi macros of banks 2 and 3, 255 at x 146 to 149 in the
+channel where route-2's spot was, and 184 in the channel of the hi macros
+of banks 0 and 1. 409 of the 1,102 there are on M2 and M3 and 161 are
+shorts; 36 involve VDD or VSS.
+
+Each cluster sits on a stack of big buffers: the long-wire repeaters
+(``wire*``, BUFx16f) and slew buffers (``load_slew*``, BUFx12f) that
+design repair puts on the write-data nets. The nets of one channel run in
+parallel from the write path to the macro pins, so their repeaters fall on
+the same point and the legalizer piles them up a row apart at nearly one
+x: in the 4 x 8 um boxes with the most of them there are 108 and 109 in the
+channel of the hi macros of banks 2 and 3 (y 56 and 104 um), 73 to 83 in
+the channel of route-2's spot, 70 to 81 and 58 to 75 in the other two. The
+densest stack is where the router fails; in route-2, before the slew
+margin, that was the other channel. The cell counts of earlier probes
+missed it because these buffers are few among the muxes but have wide
+pins.
+
+Candidates for the next run, to be judged at the global route with the
+router's pin access: keep design repair's buffers on the write-data nets
+apart (placement padding on BUFx12f and BUFx16f, or a cap on their size
+so that more, smaller repeaters spread along the nets), or buffer the
+write-data buses as a placed tree of their own, like the scan enable.
