@@ -156,7 +156,7 @@ report after the tenth pass puts the markers in tight clusters in the
 channels, not in the cell rows: 663 at x 328 to 332, y 54 to 64 um in the
 channel between the hi macros of banks 2 and 3, 255 at x 146 to 149 in the
 channel where route-2's spot was, and 184 in the channel of the hi macros
-of banks 0 and 1. 409 of the 1,102 there are on M2 and M3 and 161 are
+of banks 0 and 1. 660 of the 1,102 there are on M2 and M3 and 268 are
 shorts; 36 involve VDD or VSS.
 
 Each cluster sits on a stack of big buffers: the long-wire repeaters

@@ -100,8 +100,12 @@ written, so no sign-off figure of it stands here.
 
 Still without a fix:
 
-- the cause of the channel spot, which the cell count alone does not
-  explain (the placement density there matches the other channels);
+- the channel spot (routing, DRC and LVS): its cause is found in run
+  `route-3`. Design repair's long-wire repeaters and slew buffers on the
+  write-data nets (BUFx16f and BUFx12f) fall on one point for the
+  parallel nets of a channel and are legalized into a stack of up to 109
+  in 4 x 8 um, and the router's markers cluster on the densest stacks
+  (`runs/route-3.rst`). No fix has been tried yet;
 - port skew and the hold misses on `u_write_path.wb_in_data`: the late
   registers hung on clock leaves in the bottom band, fed from a node of
   the tree at y = 114 um through a repeater at y = 60 um (92 ps of wire),
