@@ -63,11 +63,11 @@ deck's count.
      - route-2.rst
    * - ``route-3``
      - 4cff671
-     - global route (detailed route running)
+     - detailed route, 11 of 17 passes at the time of its record
      - -17.7 (global route)
      - -359
      - -40.2
      - 0
-     - not yet
+     - 1,231 (router, after the eleventh pass)
      - 7,638 (placed)
      - route-3.rst

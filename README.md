@@ -45,7 +45,8 @@ Open (figures from `route-2`, causes in `signoff/pending`):
 - Routing, DRC and LVS: 351 router markers, 83 deck markers and 20 shorts,
   nearly all in one spot of 18 x 12 um in the channel between the lo
   macros of banks 2 and 3. The other channels hold as many cells there and
-  routed clean; the cause is not found yet.
+  routed clean; run `route-3` found the cause, a stack of design repair's
+  big buffers on the write-data nets (see Open items).
 - Slew: 745 pins over 320 ps at SS, the select inputs of the write-data
   muxes at the macro pins (a BUFx2 driving 8 loads over about 100 um).
 - Port buffers: 62 input ports drive logic with no buffer between.
