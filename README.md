@@ -26,7 +26,8 @@ figure and cause, and those rows are the closure backlog. All the
 project's own checks pass. A later run of the sign-off command on the same
 build, after its figures were recorded in `runs/signoff.csv`, ends SIGNOFF
 OPEN with 22 checks passed, the record among them. Continuous integration
-(`.ci/run`) passed on commit b27c3b9.
+(`.ci/run`) passed on commit 2793027, in a clean clone; later commits change
+documents, pictures and `signoff/pending` only.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
