@@ -172,6 +172,12 @@ margin, that was the other channel. The cell counts of earlier probes
 missed it because these buffers are few among the muxes but have wide
 pins.
 
+The stacks already stand after the placement stage. On a copy of this
+run's placed database, placement padding of 4 and 8 sites on each side of
+every BUFx12f and BUFx16f, with one more legalization, brought the densest
+4 x 8 um box from 109 of them down to 88 and 60 (cells moved up to 7.2 and
+8.8 um); timing and the router were not run on it.
+
 Candidates for the next run, to be judged at the global route with the
 router's pin access: keep design repair's buffers on the write-data nets
 apart (placement padding on BUFx12f and BUFx16f, or a cap on their size
