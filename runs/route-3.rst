@@ -1,9 +1,13 @@
 Run route-3: slew margin, port buffers, VSS bump rows
 =====================================================
 
-``make`` in a fresh checkout with an empty ``build/``, at 8 threads, with
-the scripts of the commit that this record came with. The RTL is that of
-run ``route-2``. The changes against ``route-2`` come from its sign-off
+``make`` at 8 threads from an empty ``build/``, run stage by stage while
+the scripts were changed: the placement stage ran again after the slew
+margin went in, and the clock tree stage and global route again after the
+hold ideas below were dropped. The content stamps rebuild each stage whose
+scripts changed, so the databases of this run are those of the scripts of
+commit 4cff671; the detailed route and all after it run from ``make
+signoff``. The RTL is that of run ``route-2``. The changes against ``route-2`` come from its sign-off
 report, one for each open item whose cause was known:
 
 .. list-table::
