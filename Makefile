@@ -87,15 +87,15 @@ $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/pins.odb flow/pdn.tcl flow/outline.tcl $(STAG
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/global_place.odb flow/place.tcl flow/picture.py flow/outline.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/global_place.odb flow/place.tcl flow/padding.tcl flow/picture.py flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/clock_main.stamp: $(FLOW_DIR)/place.odb flow/clock_main.tcl flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/clock_main.odb flow/tree.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/clock_main.odb flow/tree.tcl flow/padding.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/tree.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/tree.odb flow/cts.tcl flow/padding.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/grt.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/grt.tcl flow/padding.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/route.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))

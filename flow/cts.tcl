@@ -65,6 +65,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,
 estimate_parasitics -placement
 
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+source $project_dir/flow/padding.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

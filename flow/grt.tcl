@@ -29,6 +29,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
 global_route -start_incremental
+source $project_dir/flow/padding.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 

@@ -114,6 +114,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # DETAILED PLACEMENT
 
+source $project_dir/flow/padding.tcl
 detailed_placement
 
 # Legalizing costs the broadcast nets a few picoseconds, so timing is
@@ -158,6 +159,15 @@ proc group_slack {group} {
     return [get_property $path slack]
 }
 
+# The densest box of 4 x 8 um in big buffers (flow/padding.tcl).
+set boxes [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $padded_masters} continue
+    set box [$inst getBBox]
+    dict incr boxes "[expr {[$box xMin] / (4 * $dbu)}],[expr {[$box yMin] / (8 * $dbu)}]"
+}
+set densest [lindex [lsort -integer -decreasing [concat 0 [dict values $boxes]]] 0]
+
 set summary [open $reports/place_summary.txt w]
 foreach line [list \
     [format "placed cells %d (and %d taps), cell area %.0f um2" $cells $taps $cell_area] \
@@ -167,7 +177,9 @@ foreach line [list \
         [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]] \
     [format "worst setup slack at the slow corner: clk %.1f ps, pclk %.1f ps" \
         [group_slack clk] [group_slack pclk]] \
-    [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]] {
+    [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    [format "big buffers (BUFx12f, BUFx16f): %d, at most %d in one box of 4 x 8 um" \
+        [tcl::mathop::+ 0 {*}[dict values $boxes]] $densest]] {
     puts $summary $line
     puts "place: $line"
 }

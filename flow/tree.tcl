@@ -173,6 +173,7 @@ set delay_master [$db findMaster BUFx24_ASAP7_75t_L]
 set delay_input $clk_net
 set stages 0
 set holds 0
+source $project_dir/flow/padding.tcl
 for {set round 0} {$round < 20} {incr round} {
     detailed_placement
     estimate_parasitics -placement
