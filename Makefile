@@ -95,7 +95,7 @@ $(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/clock_main.odb flow/tree.tcl flow/padding.tc
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/tree.odb flow/cts.tcl flow/padding.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/grt.tcl flow/padding.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/grt.tcl flow/padding.tcl flow/slew_mend.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/route.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))

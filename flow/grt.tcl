@@ -28,15 +28,34 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
+
+# Setup is repaired on the worst endpoint only (-repair_tns 0). In run
+# route-2 a repair of every violating endpoint ran 17 minutes without
+# ending its first pass. On copies of run route-4's databases this stage
+# then ended at -2.6 ps of worst setup slack on global-route parasitics,
+# against -78.0 without the repair (81 cells changed, 78 of them by
+# threshold swaps), as the worst paths share the write-path grant logic.
+# Buffers are not removed here.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_buffer_removal
+
 global_route -start_incremental
 source $project_dir/flow/padding.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
-# Neither setup nor hold is repaired here. On global-route parasitics the
-# hold repair ran 37 minutes without ending its first pass (2,827
-# endpoints, -45 ps), and in run route-2 the setup repair ran 17 minutes
-# without ending its first, so both are left to the routed design.
+source $project_dir/flow/slew_mend.tcl
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set mended [mend_far_slew $reports/grt_slew_$round.txt BUFx4f_ASAP7_75t_L]
+    puts "grt: far-end slew mend, round $round: $mended buffers"
+    detailed_placement
+    global_route -end_incremental
+    if {$mended == 0} break
+}
+
+# Hold is not repaired here: on global-route parasitics the hold repair
+# ran 37 minutes without ending its first pass (2,827 endpoints, -45 ps).
 
 # ANTENNAS
 
@@ -63,7 +82,8 @@ foreach line [list \
     [format "worst setup slack at the slow corner: clk %.1f ps, pclk %.1f ps" [group_slack clk max slow] [group_slack pclk max slow]] \
     [format "worst hold slack at the fast corner: clk %.1f ps, pclk %.1f ps" [group_slack clk min fast] [group_slack pclk min fast]] \
     [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
-    "hold buffers $hold_buffers"] {
+    "hold buffers $hold_buffers" \
+    "[llength [slew_violators $reports/grt_slew.txt]] pins over the slew limit"] {
     puts $summary $line
     puts "grt: $line"
 }

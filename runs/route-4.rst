@@ -1,0 +1,144 @@
+Run route-4: band clock tree, padded repair buffers
+==================================================
+
+``make signoff`` at 8 threads on the scripts of commit 7fe9a97, in the
+build folder of run ``route-3``. The content stamps of synthesis, the
+floorplan, scan, pins, the grid and global placement matched (their
+inputs had not changed since route-3), so those databases are route-3's;
+every stage from placement on ran again. The RTL is that of run
+``route-2``. The changes against ``route-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cause
+     - change
+   * - the channel spot (routing, DRC, LVS)
+     - design repair's long-wire repeaters and slew buffers (BUFx16f,
+       BUFx12f) on the parallel write-data nets stacked up to 109 in a
+       box of 4 x 8 um (``route-3.rst``)
+     - eight sites of placement padding on each side of these masters in
+       every stage that legalizes (``flow/padding.tcl``)
+   * - port skew and the hold misses on ``u_write_path.wb_in_data``
+     - the datapath band's registers hung on clock leaves fed through 92
+       ps of wire from a node of the tree at y = 114 um
+     - a clock tree of its own for the band below the lower macro row
+       (stages ``clock_main`` and ``tree``)
+
+Stages to global route
+----------------------
+
+::
+
+   place: placed cells 43067 (and 7358 taps), cell area 7638 um2
+   place: utilization over the L 48.4% (cells, taps and macros over 67207 um2)
+   place: Vt: LVT 10800, RVT 26723, SLVT 5544 (12.9% of cells)
+   place: worst setup slack at the slow corner: clk 3.6 ps, pclk 4793.3 ps
+   place: big buffers (BUFx12f, BUFx16f): 2846, at most 65 in one box of 4 x 8 um
+   clock_main: 930 sinks below y = 33.984 um moved to the band's tree
+   tree: band tree over 161 nets
+   tree: round 11: macro columns at 179 174 179 193 ps, request registers at 259 to 305 ps, lead 67 ps
+   cts: clock pins at the fast corner: min 46 mean 283 max 308 ps over 9134
+   cts: hold buffers 11550
+   cts: worst setup slack at the slow corner: clk -18.8 ps, pclk 4791.2 ps
+   cts: worst hold slack at the fast corner: clk 5.2 ps, pclk 10.2 ps
+   grt: worst setup slack at the slow corner: clk -61.8 ps, pclk 4791.4 ps
+   grt: worst hold slack at the fast corner: clk -21.5 ps, pclk 10.5 ps
+   grt: setup TNS -640.5 ps
+
+Against route-3 at the same stages: the densest stack of big buffers fell
+from 109 to 65 (the four densest boxes at global route now hold 58 to 65),
+the hold buffers from 13,976 to 11,550, and the worst hold slack on
+global-route parasitics from -40.2 to -21.5 ps. The global route has no
+overflow, at a total use of 24.11%.
+
+Setup on global-route parasitics fell from -17.7 to -61.8 ps. The worst
+path ends at the enable of a write-path clock gate
+(``u_write_path.g_slice[11].u_gate_lr.u_icg``), from
+``u_write_path.wb_req_valid``: in this run the timing repair of the clock
+tree stage left the gates of slices 0 to 15 hanging directly on the three
+BUFx16f repeaters of the grant net, so two of them each drive a wire over
+about 110 um (108.9 and 119.0 ps, against 60.3 and 77.2 ps in route-3,
+where a BUFx6f near each group of gates drove them). The clock gate's own
+clock arrives 154 ps before the launching register's at SS, as clock gates
+do. It is left to the ECO stage's threshold swaps.
+
+Port registers about their mean, read on each run's global-route
+database with its own parasitics (3,415 registers, from the iss, lr and
+wb inputs and the iss, lr and dsp outputs; the probe of ``route-3.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - route-3
+     - route-4
+   * - SS
+     - -52.1 to +88.8 ps
+     - -52.3 to +36.5 ps
+   * - FF
+     - -36.4 to +82.6 ps
+     - -35.1 to +22.8 ps
+
+The late side is gone: the band's registers no longer trail. The band now
+leads instead: its leaves ``clkbuf_leaf_38`` and ``_39_clk_band_regs``
+arrive 51 ps before the mean at SS, just over the 50 ps bound, and the
+latest main leaves (the dispatch slices) 32 to 36 ps after it.
+
+At global route, 19 pins are over the 320 ps slew limit at SS (route-3:
+10), up to 554 ps; every one is the input of a long-wire repeater 80 to
+160 um from its driver, mostly a BUFx2. No input port drives logic
+without a buffer.
+
+Ideas judged and dropped
+------------------------
+
+- Hold by threshold swaps in the ECO stage (a cell with a hold miss
+  through it, and setup room, swapped to its RVT twin, so no wire
+  changes). On a copy of this run's clock-tree database it raised the
+  worst hold slack at SS from 9.4 to 15.0 ps but lowered it at FF from
+  5.2 to -8.1 ps. On the worst FF path the swaps made the cells faster at
+  FF: a BUFx2 from SLVT to RVT went from 21.5 to 18.4 ps and an OR4x1
+  from LVT to RVT from 17.0 to 13.5 ps, and the input port's own delay
+  fell from 16.7 to 0.3 ps. The libraries' FF views were not studied
+  further. Swapping registers as well made hold worse at both corners
+  (their RVT twins need more hold time).
+- A delay stage ahead of the band's root, to move the band's early leaves
+  later. At the clock tree stage's estimate the band holds 2,054 of the
+  3,415 port registers and they arrive 17 ps after the others on average
+  (447 against 430 ps at SS), and the whole set spans -36 to +28 ps about
+  its mean, so the early band leaves of the global route (-51 ps) do not
+  show there: the band's own spread grows from the estimate to the global
+  route. A first form that added BUFx12f stages while the earliest port
+  register lay in the band added one stage and left the global route's
+  earliest at -50.1 ps (copy of this run's databases, clock tree, CTS and
+  global route run again). Dropped; the band tree's own balance is the
+  open cause.
+
+Kept for the next run
+---------------------
+
+Committed after this run's global route, so not in it; each was run on
+copies of this run's databases through the global route:
+
+- A far-end slew mend in the global-route stage (``flow/slew_mend.tcl``):
+  each input over the slew limit on global-route parasitics gets a BUFx4f
+  of its own halfway along the wire from its driver, and the stage
+  legalizes and routes the changed nets again. 14 buffers in the first
+  round and none in the second left no pin over the limit.
+- Setup repair on the worst endpoint only (``repair_timing -repair_tns
+  0``) after design repair in the global-route stage: on its own, on this
+  run's global-route database with the slew mend, 47 seconds and a worst
+  setup slack on global-route parasitics from -78.0 to +1.6 ps (51
+  threshold swaps, 2 cells sized up). The whole stage as committed, run
+  on the clock-tree database of the trial above (with its one band delay
+  stage), ended at -2.6 ps (81 cells changed, 78 by threshold swaps),
+  hold -11.2 ps at FF, no pin over the slew limit (14 mend buffers), and
+  a setup TNS of -200 ps, which is the reset inputs' recovery paths below.
+
+The reset inputs' recovery paths (``presetn`` and ``rst_n`` to the
+reset synchronizers) read -27 to -29 ps in this run's global route and
+-48 to -50 ps in the trial above: their bound is ``set_max_delay 1000
+-ignore_clock_latency`` while their input delay counts from the mean
+clock arrival at the registers, which the flow's timer adds in full.
