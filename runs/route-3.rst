@@ -147,13 +147,14 @@ tile is over 100%.
 Detailed route so far, and the cause of the channel spot
 --------------------------------------------------------
 
-Markers after each pass, at the time of this record (eleven passes of
-seventeen, about 2 hours 25 minutes in; the route, ECO, final stage, GDS
-and sign-off of this run were still to come):
+Markers after each pass. The run ended with the working session during
+its thirteenth pass of seventeen, about 2 hours 40 minutes in, so it has
+no routed database, ECO, final stage, GDS or sign-off; run ``route-4``
+took its build folder:
 
 ::
 
-   54405 21842 21489 6463 3635 2651 2271 1949 1656 1343 1231
+   54405 21842 21489 6463 3635 2651 2271 1949 1656 1343 1231 998
 
 This is slower than route-2 (525 after its tenth pass). The router's
 report after the tenth pass puts the markers in tight clusters in the

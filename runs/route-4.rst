@@ -142,3 +142,95 @@ reset synchronizers) read -27 to -29 ps in this run's global route and
 -48 to -50 ps in the trial above: their bound is ``set_max_delay 1000
 -ignore_clock_latency`` while their input delay counts from the mean
 clock arrival at the registers, which the flow's timer adds in full.
+
+Pictures
+--------
+
+``route-4-place.png`` is the placement stage's picture (flow/picture.py)
+and ``route-4-congestion.png`` the global route's use per tile of 10 x 10
+gcells (``scripts/maps``, made from this run's global-route database by
+the commands of ``make congestion``):
+
+::
+
+   congestion: M2 usage 80.8% of capacity
+   congestion: M3 usage 78.6% of capacity
+   congestion: M4 usage 73.8% of capacity
+   congestion: M5 usage 68.5% of capacity
+   congestion: M6 usage 64.2% of capacity
+   congestion: M7 usage 51.8% of capacity
+   congestion: 3080 tiles, highest tile 100.0%
+
+within a few tenths of a point of route-3's on every layer.
+
+Detailed route
+--------------
+
+Markers after each pass, at the time of this record (fourteen passes of
+seventeen, 3 hours 15 minutes in):
+
+::
+
+   52811 22112 19640 5983 3485 2613 2242 2076 1718 1397 1013 749 587 495
+
+route-3 had 998 after twelve passes, this run 749. The passes grow
+slower: the fourteenth took about 30 minutes on little more than one
+core.
+
+The router's report after the eleventh pass (1,013 markers) still puts
+them in the channels of the lower macro row, at half its height (y 50 to
+70 um): 475 in the channel at x 140 to 160 um, 358 at x 320 to 340, 122
+at x 50 to 70 and 12 at x 240 to 260; 43 more in the upper row's channel
+at x 330. By layer: M3 363, M2 313, M4 169, M5 68, the rest on vias and
+M1, M6 and M7; by kind: end-of-line keep-out 337, shorts 236, corner
+spacing 206, metal spacing 97.
+
+The padding spread the big buffers, but the spot did not go. Counted on
+the global-route database in boxes of 20 x 20 um at y 50 to 70:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel (x, um)
+     - markers
+     - cells
+     - cell area
+     - pins per um2
+     - most frequent cells
+   * - 140 to 160
+     - 475
+     - 1,319
+     - 52%
+     - 17.7
+     - OAI22x1 476, BUFx2 268, BUFx16f 193, AO22x1 102
+   * - 320 to 340
+     - 358
+     - 1,084
+     - 44%
+     - 14.4
+     - OAI22x1 374, BUFx2 216, BUFx16f 177, AO22x1 76
+   * - 50 to 70
+     - 122
+     - 1,270
+     - 55%
+     - 17.5
+     - OAI22x1 503, BUFx2 243, BUFx16f 233
+   * - 240 to 260
+     - 12
+     - 964
+     - 40%
+     - 12.5
+     - OAI22x1 342, BUFx16f 198, BUFx2 161
+
+For comparison, a box of the datapath band (x 100 to 120, y 10 to 30)
+holds 35% cell area and 12.6 pins per um2 and routes clean, and the
+channel above the spot (x 140 to 160, y 80 to 100) is at 4%. In the
+placement picture the write-data muxes and their repeaters of each
+channel form a wedge that points at the macros' pins at half the row's
+height, and the rest of the channel stays nearly empty. Pin density
+alone does not order the channels: the one at x 50 to 70 is as dense as
+the one at x 140 to 160 and has a quarter of its markers. Candidates
+for the next run are to spread the wedge over the channel's height (padding or
+a density bound on the write-data muxes, or a soft blockage at the
+wedge's tip) and to keep the long-wire repeaters, which need not stand
+next to the macros, out of the channels. None has been tried.

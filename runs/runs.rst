@@ -3,7 +3,8 @@ Runs
 
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
-estimate in ``route-1`` and the sign-off command's figures in ``route-2``.
+estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
+command's figures in ``route-2``.
 Hold is at the fast corner (``route-2``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
@@ -63,11 +64,21 @@ deck's count.
      - route-2.rst
    * - ``route-3``
      - 4cff671
-     - detailed route, 11 of 17 passes at the time of its record
+     - detailed route, ended with the session in its thirteenth pass of 17
      - -17.7 (global route)
      - -359
      - -40.2
      - 0
-     - 1,231 (router, after the eleventh pass)
+     - 998 (router, after twelve passes)
      - 7,638 (placed)
      - route-3.rst
+   * - ``route-4``
+     - 7fe9a97
+     - detailed route under way at the time of its record
+     - -61.8 (global route)
+     - -641
+     - -21.5
+     - 0
+     - 495 (router, after fourteen passes)
+     - 7,638 (placed)
+     - route-4.rst

@@ -26,8 +26,14 @@ figure and cause, and those rows are the closure backlog. All the
 project's own checks pass. A later run of the sign-off command on the same
 build, after its figures were recorded in `runs/signoff.csv`, ends SIGNOFF
 OPEN with 22 checks passed, the record among them. Continuous integration
-(`.ci/run`) passed on commit 2793027, in a clean clone; later commits change
+(`.ci/run`) passed on commit 770b96d, in a clean clone; later commits change
 documents, pictures and `signoff/pending` only.
+
+Run `route-4` (`runs/route-4.rst`, scripts of commit 7fe9a97) is the next
+layout, with the fixes for the open items of `route-2` and the band clock
+tree. At the time of writing it was in detailed route (495 router markers
+after fourteen of seventeen passes); its ECO, final stage, GDS and sign-off
+had not run, so every sign-off figure here is still `route-2`'s.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
@@ -92,34 +98,41 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 ## Open items
 
 The closure backlog is `signoff/pending`, whose figures are from run
-`route-2`. Run `route-3` (`runs/route-3.rst`, commit 4cff671) is the next
-layout: it adds a slew margin to design repair, a buffer on every input
-port, VSS bumps on the VDD rows and a bound of seventeen router passes.
-At its global route it has no overflow, 10 pins over the slew limit
-(against 745 in `route-2`'s sign-off) and no unbuffered input; its
-detailed route, final stage and sign-off had not finished when this was
-written, so no sign-off figure of it stands here.
+`route-2`. Run `route-3` ended with a working session during detailed
+route. Run `route-4` (`runs/route-4.rst`) has every flow fix for the
+route-2 items (slew margin, port buffers, VSS bumps on the VDD rows), the
+band's own clock tree and eight sites of padding on the big repair
+buffers. At its global route (no overflow): hold -21.5 ps at FF (route-3
+-40.2, with 11,550 hold buffers against 13,976), port registers -52 to
++37 ps about their mean at SS (route-3 -52 to +89), the densest stack of
+big buffers 65 in 4 x 8 um (route-3 109), but setup -61.8 ps (route-3
+-17.7) on the write-path clock gates' enables and 19 pins over the slew
+limit.
 
 Still without a fix:
 
-- the channel spot (routing, DRC and LVS): its cause is found in run
-  `route-3`. Design repair's long-wire repeaters and slew buffers on the
-  write-data nets (BUFx16f and BUFx12f) fall on one point for the
-  parallel nets of a channel and are legalized into a stack of up to 109
-  in 4 x 8 um, and the router's markers cluster on the densest stacks
-  (`runs/route-3.rst`). No fix has been tried yet;
-- port skew and the hold misses on `u_write_path.wb_in_data`: the late
-  registers hung on clock leaves in the bottom band, fed from a node of
-  the tree at y = 114 um through a repeater at y = 60 um (92 ps of wire),
-  and the clock tree stage's estimate did not show it (46 ps against 73
-  on global-route parasitics). The flow now gives the band a tree of its
-  own (stages `clock_main` and `tree`, after run `route-3`'s tree was
-  built): on `route-3`'s placement the port registers read -49 to +37 ps
-  about their mean on global-route parasitics, against -53 to +73. No
-  routed run has it yet;
+- the channel spot (routing, DRC and LVS): route-4's router markers
+  still gather in the channels of the lower macro row, where the
+  write-data muxes and their repeaters form a dense wedge toward the
+  macros' pins (17.7 pins per um2 at x 140 to 160 um, against 12.6 in the
+  band, which routes clean), so the padding thinned the buffer stacks but
+  did not remove the spot. Candidates are in `runs/route-4.rst`; none has
+  been tried;
+- port skew: with the band's tree the late side is gone, but two of the
+  band's leaves lead the mean by 51 ps at SS on global-route parasitics,
+  just over the bound, while the clock tree stage's estimate shows the
+  band 17 ps later than the rest on average. A delay stage ahead of the
+  band's root was tried and dropped (`runs/route-4.rst`);
 - hold repair after the global route: on global-route parasitics it did
-  not end its first pass in 37 minutes, and hold uncertainty taken from
-  a trial route made the worst slack worse.
+  not end its first pass in 37 minutes, hold uncertainty taken from a
+  trial route made the worst slack worse, and threshold swaps toward RVT
+  made hold worse at FF.
+
+Committed after route-4's global route, and not yet in a routed run (each
+was run through the global route on copies of route-4's databases): a
+far-end slew mend (a buffer halfway along each wire whose far pin is over
+the slew limit; none left) and setup repair on the worst endpoint in the
+global-route stage (worst setup -2.6 ps there).
 
 Other open items:
 
