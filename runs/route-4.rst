@@ -166,16 +166,18 @@ within a few tenths of a point of route-3's on every layer.
 Detailed route
 --------------
 
-Markers after each pass, at the time of this record (fourteen passes of
-seventeen, 3 hours 15 minutes in):
+Markers after each pass (4 hours 26 minutes; ``-droute_end_iter 17``):
 
 ::
 
    52811 22112 19640 5983 3485 2613 2242 2076 1718 1397 1013 749 587 495
+   448 439 358 1693
 
-route-3 had 998 after twelve passes, this run 749. The passes grow
-slower: the fourteenth took about 30 minutes on little more than one
-core.
+route-3 had 998 after twelve passes, this run 749. The later passes grew
+slower, about 30 minutes each on little more than one core. The router
+counts its passes from 0 and runs the last one named, so 17 gave an
+eighteenth pass, which took the markers from 358 to 1,693; the flow now
+names 16 (commit 57eb065). No antenna violation.
 
 The router's report after the eleventh pass (1,013 markers) still puts
 them in the channels of the lower macro row, at half its height (y 50 to
@@ -234,3 +236,27 @@ for the next run are to spread the wedge over the channel's height (padding or
 a density bound on the write-data muxes, or a soft blockage at the
 wedge's tip) and to keep the long-wire repeaters, which need not stand
 next to the macros, out of the channels. None has been tried.
+
+The final report (1,693 markers) puts them in the same two channels:
+1,577 at x 140 to 160, y 50 to 70 um, 107 at x 330, and 9 elsewhere; by
+layer M3 524, M4 411, M2 406, M5 124; by kind end-of-line keep-out 660,
+shorts 379, corner spacing 221; 33 involve VDD or VSS.
+
+ECO
+---
+
+::
+
+   eco: routed: worst setup slack at the slow corner: clk -74.2 ps, pclk 4800.1 ps
+   eco: routed: worst hold slack at the fast corner: clk -15.8 ps, pclk 8.2 ps
+   eco: routed: worst hold slack at the slow corner: clk -16.4 ps
+   eco: routed: setup TNS -300.8 ps
+   eco: 7 cells swapped to another threshold flavour, no cell moved or resized, no connection or wire changed
+   eco: after eco: worst setup slack at the slow corner: clk 0.6 ps, pclk 4800.1 ps
+   eco: after eco: setup TNS 0.0 ps
+
+These are OpenROAD's figures on its own extraction of the routed design,
+not the sign-off's.
+
+``route-4-layout.png`` is the routed design streamed from this run's GDS
+(flow/layout_picture.py, M3 in blue and M4 in red).

@@ -74,11 +74,11 @@ deck's count.
      - route-3.rst
    * - ``route-4``
      - 7fe9a97
-     - detailed route under way at the time of its record
-     - -61.8 (global route)
-     - -641
-     - -21.5
+     - GDS; sign-off under way at the time of its record
+     - +0.6 (OpenROAD, after the ECO)
      - 0
-     - 495 (router, after fourteen passes)
+     - -15.8 (OpenROAD)
+     - 0
+     - 1,693 (router, after 18 passes; 358 after 17)
      - 7,638 (placed)
      - route-4.rst

@@ -31,9 +31,12 @@ documents, pictures and `signoff/pending` only.
 
 Run `route-4` (`runs/route-4.rst`, scripts of commit 7fe9a97) is the next
 layout, with the fixes for the open items of `route-2` and the band clock
-tree. At the time of writing it was in detailed route (495 router markers
-after fourteen of seventeen passes); its ECO, final stage, GDS and sign-off
-had not run, so every sign-off figure here is still `route-2`'s.
+tree. It reached GDS: 1,693 router markers after 18 passes (358 after the
+seventeenth; the eighteenth ran by an off-by-one in the pass bound, now
+fixed), and after the ECO's 7 threshold swaps, on OpenROAD's own
+extraction, setup +0.6 ps at SS and hold -15.8 ps at FF and -16.4 ps at
+SS. All the project's own checks passed on it. Its sign-off had not ended
+at the time of writing, so every sign-off figure here is still `route-2`'s.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
@@ -127,6 +130,9 @@ Still without a fix:
   not end its first pass in 37 minutes, hold uncertainty taken from a
   trial route made the worst slack worse, and threshold swaps toward RVT
   made hold worse at FF.
+
+- the channel spot in route-4's routed design: 1,577 of its 1,693 markers
+  lie at x 140 to 160, y 50 to 70 um.
 
 Committed after route-4's global route, and not yet in a routed run (each
 was run through the global route on copies of route-4's databases): a
