@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``.
-Hold is at the fast corner (``route-2``: the worst of all corners). DRC is
+command's figures in ``route-2`` and ``route-4``.
+Hold is at the fast corner (``route-2`` and ``route-4``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -74,11 +74,11 @@ deck's count.
      - route-3.rst
    * - ``route-4``
      - 7fe9a97
-     - GDS; sign-off under way at the time of its record
-     - +0.6 (OpenROAD, after the ECO)
+     - GDS and a whole sign-off verdict (SIGNOFF FAIL: record, clock slew and two stale open-item rows)
+     - +3.0
      - 0
-     - -15.8 (OpenROAD)
+     - -17.4
      - 0
-     - 1,693 (router, after 18 passes; 358 after 17)
+     - 1,693 (router, after 18 passes; 358 after 17), 227 (deck)
      - 7,638 (placed)
      - route-4.rst

@@ -8,60 +8,51 @@ delivers them to the lanes five cycles later, while it writes one lane result
 and one load return per cycle. It is one flat level, `poyang_rf`, built for
 1.0 GHz on ASAP7 with M8 and M9 removed.
 
-![layout](runs/route-2-layout.png)
+![layout](runs/route-4-layout.png)
 
-The picture is the routed design of run `route-2` (`runs/route-2.rst`), M3
+The picture is the routed design of run `route-4` (`runs/route-4.rst`), M3
 in blue and M4 in red, streamed from its GDS. The run is a `make signoff`
-from an empty `build/`: its stages to detailed route ran from the scripts
-of commit 2bdd0ee, and the ECO stage, final stage, GDS, own checks and
-sign-off from those of commit 313a9f7 (see the run record). The figures
-below come from that run.
+on the scripts of commit 7fe9a97; its synthesis, floorplan, scan, pins,
+grid and global placement were taken from the build folder of run
+`route-3` because their content stamps matched (see the run record). The
+figures below come from that run.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of `route-2`, in
-both modes, `func` and `shift`, at the three corners of the limits, ends
-**SIGNOFF OPEN**: every check that fails stands in `signoff/pending` with its
-figure and cause, and those rows are the closure backlog. All the
-project's own checks pass. A later run of the sign-off command on the same
-build, after its figures were recorded in `runs/signoff.csv`, ends SIGNOFF
-OPEN with 22 checks passed, the record among them. Continuous integration
-(`.ci/run`) passed on commit 770b96d, in a clean clone; later commits change
+The design is **not signed off**. The whole sign-off run of `route-4`
+(`make signoff`), in both modes, `func` and `shift`, at the three corners
+of the limits, ended **SIGNOFF FAIL**: besides the checks listed in
+`signoff/pending` it failed three that were not: the record (wire length
+2.6% over run `route-2`'s record), the clock check (clock-pin slew 78.2 ps
+at TT against 60, new in this run) and two stale rows (port skew and VSS
+drop, which now pass). `signoff/pending` now holds this run's figures,
+with the clock slew row added and the two stale rows removed. A run of the
+sign-off command with `--record` on the same build was started to renew
+`runs/signoff.csv`; its verdict is not in this commit. All the project's
+own checks pass. Continuous integration (`.ci/run`) passed on commit
+770b96d, in a clean clone; later commits change `flow/route.tcl`,
 documents, pictures and `signoff/pending` only.
-
-Run `route-4` (`runs/route-4.rst`, scripts of commit 7fe9a97) is the next
-layout, with the fixes for the open items of `route-2` and the band clock
-tree. It reached GDS: 1,693 router markers after 18 passes (358 after the
-seventeenth; the eighteenth ran by an off-by-one in the pass bound, now
-fixed), and after the ECO's 7 threshold swaps, on OpenROAD's own
-extraction, setup +0.6 ps at SS and hold -15.8 ps at FF and -16.4 ps at
-SS. All the project's own checks passed on it. Its sign-off had not ended
-at the time of writing, so every sign-off figure here is still `route-2`'s.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
 the structure, size, placement, macros, grid, parasitics, corners, power,
-SDC and constraint checks, and setup at every corner (after two threshold
-swaps in the ECO stage).
+SDC, exceptions and constraint checks, setup at every corner (after seven
+threshold swaps in the ECO stage), port skew (42.1 ps against 50) and
+static IR drop (2.87% against 3%).
 
-Open (figures from `route-2`, causes in `signoff/pending`):
+Open (figures from `route-4`, causes in `signoff/pending`):
 
-- Hold: -32.1 ps at SS (312 endpoints), -28.3 ps at TT, -30.7 ps at FF
-  (346). The worst FF paths end on `u_write_path.wb_in_data`, whose clock
-  leaf arrives about 130 ps after the port reference; the worst SS path
-  ends on a crossbar select flop's scan input.
-- Port skew: 92.6 ps at SS against 50 ps, on the same late leaf (187 of
-  3,436 port registers).
-- Routing, DRC and LVS: 351 router markers, 83 deck markers and 20 shorts,
-  nearly all in one spot of 18 x 12 um in the channel between the lo
-  macros of banks 2 and 3. The other channels hold as many cells there and
-  routed clean; run `route-3` found the cause, a stack of design repair's
-  big buffers on the write-data nets (see Open items).
-- Slew: 745 pins over 320 ps at SS, the select inputs of the write-data
-  muxes at the macro pins (a BUFx2 driving 8 loads over about 100 um).
-- Port buffers: 62 input ports drive logic with no buffer between.
-- Static IR drop on VSS: 3.70% against 3%, along the bottom edge, 40 um
-  and more from the first row of VSS bumps.
+- Hold: -17.4 ps at SS (355 endpoints, the worst from a macro's read data
+  to a collector flop), -15.8 ps at FF (34, the worst on a crossbar select
+  flop's scan input); TT passes (+3.1 ps).
+- Clock slew: 78.2 ps at TT against 60 on 25 clock pins, the worst on
+  `u_write_path.wb_in_data`, on the datapath band's own tree.
+- Routing, DRC and LVS: 1,693 router markers, 227 deck markers and 45
+  shorts, all but a few in one channel of the lower macro row, where the
+  write-data muxes and their repeaters crowd the macros' pins.
+- Slew: 36 pins over 320 ps at SS, each the input of a long-wire repeater
+  far from a small driver.
+- Port buffers: 4 `scan_out` outputs driven straight by flops.
 
 The design is one level, so flat timing is the level's own timing and no
 separate flat-timing script is needed.
@@ -74,71 +65,67 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1000 ps | +7.3 ps (TT +105.7, FF +159.9) | sign-off, run `route-2` |
-| hold, every corner | 0 ps | -32.1 ps at SS, -28.3 at TT, -30.7 at FF | sign-off, run `route-2` |
-| port skew | at most 50 ps | 92.6 ps at SS | sign-off, run `route-2` |
-| static IR drop per rail | at most 3% | VSS 3.70% (25.9 mV); VDD within | sign-off, run `route-2` |
-| DRC | clean | 83 markers in 9 rules (deck, 200 of 1,000 windows) | sign-off, run `route-2` |
-| LVS (connectivity) | clean | 20 shorts | sign-off, run `route-2` |
-| detailed-router markers | 0 | 351 after 21 passes | run `route-2` |
-| max slew | 320 ps | 745 pins over at SS (worst 583 ps) | sign-off, run `route-2` |
+| core clock, setup at SS | 1000 ps | +3.0 ps (TT +114.4, FF +176.5) | sign-off, run `route-4` |
+| hold, every corner | 0 ps | -17.4 ps at SS, +3.1 at TT, -15.8 at FF | sign-off, run `route-4` |
+| port skew | at most 50 ps | 42.1 ps | sign-off, run `route-4` |
+| clock-pin slew at TT | at most 60 ps | 78.2 ps (25 of 8,958 pins over) | sign-off, run `route-4` |
+| static IR drop per rail | at most 3% | 2.87% (20.1 mV) | sign-off, run `route-4` |
+| DRC | clean | 227 markers in 11 rules (deck, 200 of 1,000 windows) | sign-off, run `route-4` |
+| LVS (connectivity) | clean | 45 shorts | sign-off, run `route-4` |
+| detailed-router markers | 0 | 1,693 after 18 passes (358 after 17) | run `route-4` |
+| max slew | 320 ps | 36 pins over at SS (worst 584 ps) | sign-off, run `route-4` |
 | dispatch rate on the sustained workload | at least 90% | 92% (model 92%) | bench `+test=workload` |
 | load-return rate on the sustained workload | at least 90% | 93% (model 93%) | bench `+test=workload` |
 | latency, issue to lanes | at most 5 cycles | 5 | bench `+test=workload` |
-| line and branch coverage | at least 90% | 100% and 100% | sign-off, run `route-2` |
-| mutants | pass | 100% (control 95%) | sign-off, run `route-2` |
-| SLVT share of cells | at most 28% | 10.1% of 57,445 cells | own check, run `route-2` |
-| utilization at the floorplan, over the L | about 46% | 46.4% (scan stage); 50.4% final with taps | own check, run `route-2` |
-| grid share of M6 and M7 tracks | (statement) | M6 24.0%, M7 12.7% of the core | own check, run `route-2` |
-| clock insertion delay at FF | (report) | mean 278 ps, 46 to 329 ps over 9,134 clock pins | clock tree stage, run `route-2` |
-| clock skew | (report) | 135.2 ps; clock slew 33.7 ps | sign-off, run `route-2` |
-| macro clock lead at FF | at least 60 ps | 74 ps | tree stage, run `route-2` |
-| hold buffers | (report) | 14,202 | clock tree stage, run `route-2` |
-| global route overflow | 0 | 0 | run `route-2` |
-| power at the sign-off corner | (report) | 131.7 mW (macros 95.0 mW) | sign-off, run `route-2` |
-| placed cells | about 52,000 planned | 57,445 with taps and hold buffers | sign-off, run `route-2` |
+| line and branch coverage | at least 90% | 100% and 100% | sign-off, run `route-4` |
+| mutants | pass | 100% (control 95%) | sign-off, run `route-4` |
+| SLVT share of cells | at most 28% | 10.0% of 56,002 cells | own check, run `route-4` |
+| utilization at the floorplan, over the L | about 46% | 46.4% (scan stage); 50.4% final with taps | own check, run `route-4` |
+| grid share of M6 and M7 tracks | (statement) | M6 24.0%, M7 12.7% of the core | own check, run `route-4` |
+| clock insertion delay at FF | (report) | mean 283 ps, 46 to 308 ps over 9,134 clock pins | clock tree stage, run `route-4` |
+| clock skew | (report) | 99.3 ps | sign-off, run `route-4` |
+| macro clock lead at FF | at least 60 ps | 67 ps | tree stage, run `route-4` |
+| hold buffers | (report) | 11,550 | clock tree stage, run `route-4` |
+| global route overflow | 0 | 0 | run `route-4` |
+| power at the sign-off corner | (report) | 132.0 mW (macros 95.1 mW) | sign-off, run `route-4` |
+| placed cells | about 52,000 planned | 56,002 with taps and hold buffers | sign-off, run `route-4` |
 
 ## Open items
 
 The closure backlog is `signoff/pending`, whose figures are from run
-`route-2`. Run `route-3` ended with a working session during detailed
-route. Run `route-4` (`runs/route-4.rst`) has every flow fix for the
-route-2 items (slew margin, port buffers, VSS bumps on the VDD rows), the
-band's own clock tree and eight sites of padding on the big repair
-buffers. At its global route (no overflow): hold -21.5 ps at FF (route-3
--40.2, with 11,550 hold buffers against 13,976), port registers -52 to
-+37 ps about their mean at SS (route-3 -52 to +89), the densest stack of
-big buffers 65 in 4 x 8 um (route-3 109), but setup -61.8 ps (route-3
--17.7) on the write-path clock gates' enables and 19 pins over the slew
-limit.
+`route-4`. Against `route-2`, the band's own clock tree closed port skew
+(92.6 to 42.1 ps) and halved the hold misses (-32.1 to -17.4 ps), the
+VSS bumps on the VDD rows closed IR drop (3.70% to 2.87%), and the slew
+margin cut the slew misses from 745 pins to 36. Run `route-3` ended with a
+working session during detailed route.
 
 Still without a fix:
 
-- the channel spot (routing, DRC and LVS): route-4's router markers
-  still gather in the channels of the lower macro row, where the
-  write-data muxes and their repeaters form a dense wedge toward the
-  macros' pins (17.7 pins per um2 at x 140 to 160 um, against 12.6 in the
-  band, which routes clean), so the padding thinned the buffer stacks but
-  did not remove the spot. Candidates are in `runs/route-4.rst`; none has
-  been tried;
-- port skew: with the band's tree the late side is gone, but two of the
-  band's leaves lead the mean by 51 ps at SS on global-route parasitics,
-  just over the bound, while the clock tree stage's estimate shows the
-  band 17 ps later than the rest on average. A delay stage ahead of the
-  band's root was tried and dropped (`runs/route-4.rst`);
-- hold repair after the global route: on global-route parasitics it did
-  not end its first pass in 37 minutes, hold uncertainty taken from a
+- the channel spot (routing, DRC and LVS): 1,577 of route-4's 1,693
+  router markers lie at x 140 to 160, y 50 to 70 um, where the write-data
+  muxes and their repeaters form a dense wedge toward the macros' pins
+  (17.7 pins per um2, against 12.6 in the band, which routes clean). The
+  padding thinned the big buffers' stacks but did not remove the spot.
+  Candidates are in `runs/route-4.rst`; one (one site of padding on the
+  write-data muxes) was under trial through detailed route when this was
+  written, with no result yet;
+- hold: the flow repairs hold only at the clock tree stage, on placement
+  estimates with a 10 ps margin. On global-route parasitics a hold repair
+  did not end its first pass in 37 minutes, hold uncertainty taken from a
   trial route made the worst slack worse, and threshold swaps toward RVT
-  made hold worse at FF.
-
-- the channel spot in route-4's routed design: 1,577 of its 1,693 markers
-  lie at x 140 to 160, y 50 to 70 um.
+  made hold worse at FF;
+- clock-pin slew at TT on the band's tree (78.2 ps on 25 pins): cause not
+  traced yet;
+- the 4 unbuffered `scan_out` outputs: the flow buffers inputs only.
 
 Committed after route-4's global route, and not yet in a routed run (each
 was run through the global route on copies of route-4's databases): a
 far-end slew mend (a buffer halfway along each wire whose far pin is over
-the slew limit; none left) and setup repair on the worst endpoint in the
-global-route stage (worst setup -2.6 ps there).
+the slew limit; none left), setup repair on the worst endpoint in the
+global-route stage (worst setup -2.6 ps there, against -61.8 in
+route-4), and a bound of seventeen router passes that counts the way the
+router does (route-4's eighteenth pass took its markers from 358 to
+1,693).
 
 Other open items:
 
@@ -153,7 +140,7 @@ Other open items:
   the sign-off command judges them. Clock to `dsp_valid` reads 649 ps in
   the slow view and 417 ps in the fast one.
 - Mutants pass their bars (100%, control 95%). The control survivor of
-  run `route-2` is mutant 97: `u_cdc.request` inverted in
+  runs `route-2` and `route-4` is mutant 97: `u_cdc.request` inverted in
   `request & acknowledge_p`, in the logic of `u_cdc.answered`
   (rtl/rf_cdc.v). By reasoning, not by a run: it raises the transfer's
   done one `pclk` cycle later (once the request has fallen), so
@@ -206,7 +193,9 @@ utilization, pin edges, GDS layers and kit origin, floorplan, four-state
 reset, grid share, bench figures) and `signoff run signoff/poyang_rf.toml`
 in both modes at the three corners of the limits (SS, TT, FF), and fails when an own check fails without a
 row in `signoff/pending`. It took about seven and a half hours at 8 threads
-in run `route-2`, five and a half of them in detailed route.
+in run `route-2`, five and a half of them in detailed route; in run
+`route-4`, from placement on, 6 hours 15 minutes, 4 hours 26 minutes of
+them in detailed route.
 
 Other targets: `make model` (reference-model figures for one, two and three
 collectors), `make one-collector`, and each stage by name (`make synth`,
