@@ -333,4 +333,28 @@ own tree; their cause was not traced in this run.
 
 ``signoff/pending`` was then brought to this run's figures (the two stale
 rows removed, a clock slew row added), and a run of the command with
-``--record`` was started on the same build to renew ``runs/signoff.csv``.
+``--record`` on the same build renewed ``runs/signoff.csv``:
+
+::
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN poyang_rf (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Trial after this run: padding on the write-data muxes
+-----------------------------------------------------
+
+On copies of this run's databases from global placement, with the
+global-route fixes of commit 770b96d and one site of placement padding on
+each side of OAI22x1 (in a scratch copy of the flow, not committed), the
+stages ran again to detailed route at 6 threads (global route: setup
+-6.3 ps, hold -5.5 ps at FF, no pin over the slew limit). Router markers
+after each pass, against this run's:
+
+::
+
+   trial     51496 21496 18287 4700 2035 1410 1076  868  ...  534 (tenth)
+   route-4   52811 22112 19640 5983 3485 2613 2242 2076 1718 1397
+
+After the tenth pass, 400 of the trial's 534 markers lie at x 140 to 160
+um, y 40 to 80 um, the same channel. The trial had not finished when this
+was written; it is evidence for the padding, not a result of a full run.

@@ -26,9 +26,11 @@ of the limits, ended **SIGNOFF FAIL**: besides the checks listed in
 2.6% over run `route-2`'s record), the clock check (clock-pin slew 78.2 ps
 at TT against 60, new in this run) and two stale rows (port skew and VSS
 drop, which now pass). `signoff/pending` now holds this run's figures,
-with the clock slew row added and the two stale rows removed. A run of the
-sign-off command with `--record` on the same build was started to renew
-`runs/signoff.csv`; its verdict is not in this commit. All the project's
+with the clock slew row added and the two stale rows removed, and a run of
+the sign-off command with `--record` on the same build renewed
+`runs/signoff.csv` and ended **SIGNOFF OPEN** (22 checks passed; open:
+routing, drc, lvs, slack, clocks, electrical; the record written, not
+compared). All the project's
 own checks pass. Continuous integration (`.ci/run`) passed on commit
 770b96d, in a clean clone; later commits change `flow/route.tcl`,
 documents, pictures and `signoff/pending` only.
@@ -106,9 +108,12 @@ Still without a fix:
   muxes and their repeaters form a dense wedge toward the macros' pins
   (17.7 pins per um2, against 12.6 in the band, which routes clean). The
   padding thinned the big buffers' stacks but did not remove the spot.
-  Candidates are in `runs/route-4.rst`; one (one site of padding on the
-  write-data muxes) was under trial through detailed route when this was
-  written, with no result yet;
+  Candidates are in `runs/route-4.rst`. One, a site of padding on each
+  side of the write-data muxes (OAI22x1), with the global-route fixes
+  below, was under trial on copies of route-4's databases: 534 router
+  markers after ten passes against route-4's 1,397, though 400 of them
+  still lie in the same channel; it had not finished when this was
+  written and is not in the flow;
 - hold: the flow repairs hold only at the clock tree stage, on placement
   estimates with a 10 ps margin. On global-route parasitics a hold repair
   did not end its first pass in 37 minutes, hold uncertainty taken from a
@@ -165,7 +170,7 @@ Other open items:
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | seven-layer platform derivation, the floorplan check and the own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records, the layout pictures, and `signoff.csv`, the sign-off figures of run `route-2` as `signoff run --record` wrote them (the `record` check compares later runs with it) |
+| `runs/` | run table, run records, the layout pictures, and `signoff.csv`, the sign-off figures of run `route-4` as `signoff run --record` wrote them (the `record` check compares later runs with it) |
 
 ## Tools
 
