@@ -352,8 +352,8 @@ after each pass, against this run's:
 
 ::
 
-   trial     51496 21496 18287 4700 2035 1410 1076  868  ...  534 (tenth)
-   route-4   52811 22112 19640 5983 3485 2613 2242 2076 1718 1397
+   trial     51496 21496 18287 4700 2035 1410 1076  868  673  534  300  217
+   route-4   52811 22112 19640 5983 3485 2613 2242 2076 1718 1397 1013  749
 
 After the tenth pass, 400 of the trial's 534 markers lie at x 140 to 160
 um, y 40 to 80 um, the same channel. The trial had not finished when this

@@ -110,9 +110,9 @@ Still without a fix:
   padding thinned the big buffers' stacks but did not remove the spot.
   Candidates are in `runs/route-4.rst`. One, a site of padding on each
   side of the write-data muxes (OAI22x1), with the global-route fixes
-  below, was under trial on copies of route-4's databases: 534 router
-  markers after ten passes against route-4's 1,397, though 400 of them
-  still lie in the same channel; it had not finished when this was
+  below, was under trial on copies of route-4's databases: 217 router
+  markers after twelve passes against route-4's 749 (after ten, 400 of
+  its 534 still lay in the same channel); it had not finished when this was
   written and is not in the flow;
 - hold: the flow repairs hold only at the clock tree stage, on placement
   estimates with a 10 ps margin. On global-route parasitics a hold repair
