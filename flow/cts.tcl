@@ -64,7 +64,19 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
 estimate_parasitics -placement
 
+# The macros' tree leads the registers' by design (the macro clock pins at
+# least 60 ps ahead), and at the slow corner the lead grows once the clock
+# wires are routed: route-4's read paths from a macro's rd_out to a
+# collector flop read +9.4 ps of hold here and -17.4 ps at sign-off, 355
+# endpoints at SS. Those paths have over 400 ps of setup slack, so in this
+# session only their hold requirement is raised by 25 ps (a minimum delay
+# from the macros to the collector flops' D pins, taken off again after the
+# repair; it is no part of the design's constraints).
+set macros [get_cells -filter "ref_name == fakeram7_64x256" *]
+set read_ends [get_pins *u_collector*value*/D]
+set_min_delay 25 -from $macros -to $read_ends
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+unset_path_exceptions -hold -from $macros -to $read_ends
 source $project_dir/flow/padding.tcl
 detailed_placement
 optimize_mirroring

@@ -15,3 +15,12 @@ foreach size {12f 16f} {
     }
 }
 set_placement_padding -masters $padded_masters -left 8 -right 8
+
+# After route-4 the router's last markers gathered in the channel under the
+# lower macro row, at x 140 to 160 um and y 50 to 70 um, on the pins of the
+# OAI22x1 cells that select the collector's operand bits there: abutting
+# each other, their pins leave the router no second way in. One site on
+# each side of them, in a trial from route-4's global placement with this
+# stage's repairs, left 217 markers after twelve passes, where route-4 had
+# 749.
+set_placement_padding -masters [lmap vt {L R SL} {string cat OAI22x1_ASAP7_75t_ $vt}] -left 1 -right 1

@@ -100,6 +100,28 @@ while {[llength $loads] > 8 && $level < [llength $levels]} {
 # Clock inputs are left to the tree.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Outputs are driven by the block's own buffers, so that the load behind a
+# port is one known cell. The chains' scan_out ports were joined straight
+# to their last flops at global placement, and the route-4 sign-off found
+# four of them (scan_out[12], [14], [15] and [16]) left without a buffer
+# after repair. Each scan_out gets a BUFx2 at its pin.
+for {set chain 0} {$chain < 17} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    set out [odb::dbNet_create $block scan_out_buffer_${chain}_out]
+    $port disconnect
+    $port connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    # Beside the pin on the left edge; detailed placement below moves it to
+    # the nearest free site.
+    $buffer setLocation [expr {[$pin_box xMax] + $dbu}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+}
+puts "place: 17 scan_out buffers"
+
 # REPAIR
 
 # repair_design judges slew at the driver. On the write-data nets, where a
@@ -125,6 +147,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Repair may take a buffer off again: every scan_out must still be driven
+# by one.
+for {set chain 0} {$chain < 17} {incr chain} {
+    set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "place: scan_out\[$chain\] is not driven by a buffer"
+    }
+}
 
 # REPORTS
 
