@@ -31,6 +31,15 @@ proc mend_far_slew {file buffer_cell} {
             continue
         }
         set net [get_nets -of_objects $pin]
+        # A buffer on a clock net would put its delay into the tree: in run
+        # route-5 this mend put four BUFx4f on one branch of the register
+        # tree, 62 ps late each, and the fast corner's hold fell from
+        # -11.7 ps at the tree stage to -58.7 ps here on the flops below.
+        # Clock nets are left to the tree stages and reported.
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            puts "slew: $name is on clock net [get_full_name $net], left to the tree"
+            continue
+        }
         set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
             puts "slew: $name has no single driving pin, left as it is"
