@@ -82,3 +82,13 @@ deck's count.
      - 1,693 (router, after 18 passes; 358 after 17), 227 (deck)
      - 7,638 (placed)
      - route-4.rst
+   * - ``route-5``
+     - 2be687a
+     - detailed route, in its thirteenth pass of 17 when recorded (1,309 markers after twelve)
+     - -40.1 (global route)
+     - -291
+     - -58.7 (global route, FF)
+     - 0
+     - 1,309 (router, after twelve passes)
+     - 7,641 (placed)
+     - route-5.rst

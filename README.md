@@ -32,8 +32,15 @@ the sign-off command with `--record` on the same build renewed
 routing, drc, lvs, slack, clocks, electrical; the record written, not
 compared). All the project's
 own checks pass. Continuous integration (`.ci/run`) passed on commit
-770b96d, in a clean clone; later commits change `flow/route.tcl`,
-documents, pictures and `signoff/pending` only.
+770b96d, in a clean clone; later commits change flow stages from
+placement on (`flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
+`flow/cts.tcl`, `flow/slew_mend.tcl`), documents, pictures and
+`signoff/pending`, none of which continuous integration runs.
+
+Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) was in
+detailed route when this was written, with 1,309 router markers after
+its twelfth pass against route-4's 749; it has no sign-off verdict
+yet, and no figure in the table below comes from it.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
@@ -54,7 +61,9 @@ Open (figures from `route-4`, causes in `signoff/pending`):
   write-data muxes and their repeaters crowd the macros' pins.
 - Slew: 36 pins over 320 ps at SS, each the input of a long-wire repeater
   far from a small driver.
-- Port buffers: 4 `scan_out` outputs driven straight by flops.
+- Port buffers: 4 `scan_out` outputs driven straight by flops. The
+  placement stage now buffers every `scan_out` (commit 2be687a, in run
+  `route-5`, not yet signed off).
 
 The design is one level, so flat timing is the level's own timing and no
 separate flat-timing script is needed.
@@ -112,19 +121,38 @@ Still without a fix:
   side of the write-data muxes (OAI22x1), with the global-route fixes
   below, was under trial on copies of route-4's databases: 217 router
   markers after twelve passes against route-4's 749 (after ten, 400 of
-  its 534 still lay in the same channel); it had not finished when this was
-  written and is not in the flow;
+  its 534 still lay in the same channel); the trial ended with the working
+  session. It is in the flow since commit 2be687a and in run `route-5`;
 - hold: the flow repairs hold only at the clock tree stage, on placement
   estimates with a 10 ps margin. On global-route parasitics a hold repair
   did not end its first pass in 37 minutes, hold uncertainty taken from a
   trial route made the worst slack worse, and threshold swaps toward RVT
   made hold worse at FF;
-- clock-pin slew at TT on the band's tree (78.2 ps on 25 pins): cause not
-  traced yet;
-- the 4 unbuffered `scan_out` outputs: the flow buffers inputs only.
+- clock-pin slew at TT on the band's tree (78.2 ps on 25 pins): traced
+  to leaves of the band's tree that are spread along the datapath band
+  (route-4's worst, `clknet_leaf_48_clk_band_regs`, has 6 sinks over
+  115.6 x 18.9 um and 147.5 um of wire; 53 clock nets span more than 45
+  um at the tree stage, against a cluster diameter of 30). The same
+  leaves arrive later on their routed wires than on the tree stage's
+  estimate, which is where the worst hold paths end (`runs/route-5.rst`).
+  The fix belongs in the band tree and is not made yet;
+- a hold ECO on the routed database (`flow/eco_hold.tcl`, not wired into
+  the flow) was run once on a copy of route-4's ECO database: 882 hold
+  buffers and 7 stronger clock leaf buffers, 215 router markers after the
+  ECO's detailed route, but hold at -25.6 ps at FF and -17.3 ps at SS
+  against -15.8 and -16.4 before, on the spread leaves above. Dropped
+  until the band tree is fixed;
+- the read-path hold margin at the tree stage (commit 2be687a, in run
+  `route-5`) added 2,203 hold buffers, and route-5's router markers run
+  13 to 75% over route-4's at every pass so far; by reasoning the extra
+  buffers are the likelier cause, not tested apart;
+- the far-end slew mend put four BUFx4f on a clock net in route-5's
+  global route (62 ps each on four leaves, hold -58.7 ps at FF on
+  global-route parasitics). It now leaves clock nets to the tree (commit
+  a47a807, after route-5's global route); route-5 keeps the four.
 
-Committed after route-4's global route, and not yet in a routed run (each
-was run through the global route on copies of route-4's databases): a
+Committed after route-4's global route and in run `route-5` (each
+was first run through the global route on copies of route-4's databases): a
 far-end slew mend (a buffer halfway along each wire whose far pin is over
 the slew limit; none left), setup repair on the worst endpoint in the
 global-route stage (worst setup -2.6 ps there, against -61.8 in
