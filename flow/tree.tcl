@@ -47,6 +47,92 @@ if {[info exists ::env(CTS_TREE_DB)]} {
     write_db $::env(CTS_TREE_DB)
 }
 
+proc add_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+# SPREAD LEAVES
+
+# The builder's clusters do not keep to their diameter on the band, a strip
+# along the bottom of the core: route-4's tree had eight leaves of the
+# band's registers with 6 to 16 sinks over 57 to 135 um (width plus height
+# of the sinks' box), and eleven leaves of its clock gates over 48 to 92
+# um. Their routed wires made the clock-pin slew misses (78.2 ps at TT
+# against 60 on clknet_leaf_48_clk_band_regs, 147.5 um of wire) and arrive
+# later than the estimate, where the worst hold paths end. Each leaf whose
+# sinks span more than the diameter along x is cut into runs of at most
+# the diameter along x; the first run keeps the leaf buffer, moved to its
+# centre, and each other run gets a copy of the buffer at its centre, fed
+# from the leaf buffer's input net. The registers' rounds below legalize
+# them.
+set leaf_diameter [expr {30 * $dbu}]
+proc sink_centre {iterms} {
+    set xs [lmap iterm $iterms {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set ys [lmap iterm $iterms {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match clkbuf_* [$leaf getName]]} continue
+    set sinks {}
+    set leaf_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![string match ICG* [$master getName]]} {
+            set leaf_only 0
+            break
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    if {!$leaf_only || [llength $sinks] < 2} continue
+    set sinks [lsort -integer -index 1 $sinks]
+    if {[lindex $sinks end 1] - [lindex $sinks 0 1] <= $leaf_diameter} continue
+    set runs {}
+    set run {}
+    set start [lindex $sinks 0 1]
+    foreach sink $sinks {
+        if {[lindex $sink 1] - $start > $leaf_diameter} {
+            lappend runs $run
+            set run {}
+            set start [lindex $sink 1]
+        }
+        lappend run [lindex $sink 0]
+    }
+    lappend runs $run
+    set input [[$leaf findITerm A] getNet]
+    lassign [sink_centre [lindex $runs 0]] x y
+    $leaf setLocation $x $y
+    set copy 0
+    foreach run [lrange $runs 1 end] {
+        lassign [sink_centre $run] x y
+        set out [add_buffer "[$leaf getName]_split_$copy" [$leaf getMaster] $x $y $input]
+        foreach iterm $run {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        incr copy
+        incr split_buffers
+    }
+    incr split_leaves
+}
+puts "tree: $split_leaves spread leaves cut, $split_buffers leaf buffers added"
+
 # MACRO CLOCK
 
 # The macros of a pair face each other across their channel, where both
@@ -129,17 +215,6 @@ set columns [lsort -integer -index 0 $columns]
 puts "tree: [llength $columns] channel columns of macro clock pins"
 
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-proc add_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    return $net
-}
 
 set feed $clk_net
 set index 0

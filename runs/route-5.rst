@@ -142,8 +142,46 @@ parasitics):
   to a collector slice's clock gate at SS. The tree stage's estimate
   (clock wires at M5's resistance) does not see these leaves as late.
 
-The fix belongs in the band tree (``flow/tree.tcl``): leaves no wider than
-the cluster diameter. It is not made yet.
+The tree stage now cuts each leaf whose sinks span more than 30 um along
+x into runs of at most 30 um, each with its own copy of the leaf buffer
+(commit after this record). Run as trial ``t9`` on copies of this run's
+clock-main database, through the tree, clock-tree and global-route stages
+with the scripts of that commit (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5
+     - trial t9
+   * - leaves cut, buffers added
+     - (none)
+     - 41, 44
+   * - leaf nets whose sinks span over 45 um (width plus height), tree stage
+     - 26, widest 134.5 um (``clknet_leaf_48_clk_band_regs``)
+     - 5, widest 109.1 um (a macro column's clock net, four macros by
+       design)
+   * - hold buffers
+     - 13,753
+     - 13,812
+   * - register clock pins over 62 ps at SS, global-route parasitics
+     - 60, worst 156.5 ps
+     - 4, worst 156.4 ps
+   * - worst hold slack at FF, global route
+     - -58.7 ps
+     - -24.2 ps
+   * - worst setup slack at SS, global route
+     - -40.1 ps
+     - -58.8 ps
+
+The worst clock pin in both, 156 ps at SS, is the clock input of the
+write-path clock gate ``u_write_path.g_slice[11].u_gate_lr.u_icg``, a
+cause apart that is not traced yet. The hold figure also carries the slew
+mend's fix (commit a47a807; in t9 the mend found no clock net to skip),
+so the two changes are not told apart by it. Setup in t9 ends at
+``scan_out[4]`` (-58.8 ps, from its chain's last flop to the new buffer at
+the pin on the left edge) and at ``u_dispatch.g_slice[15].src_b`` flops
+(-54.4 ps); neither was traced before this record was written.
 
 Ideas judged and dropped
 ------------------------

@@ -135,7 +135,12 @@ Still without a fix:
   um at the tree stage, against a cluster diameter of 30). The same
   leaves arrive later on their routed wires than on the tree stage's
   estimate, which is where the worst hold paths end (`runs/route-5.rst`).
-  The fix belongs in the band tree and is not made yet;
+  The tree stage now cuts such leaves into runs of at most 30 um, each
+  with a copy of the leaf buffer; in a trial to global route on copies of
+  route-5's databases, leaf nets over 45 um fell from 26 to 5 and clock
+  pins over 62 ps at SS from 60 to 4, while the worst setup slack there
+  fell from -40.1 to -58.8 ps (`runs/route-5.rst`). Not yet in a routed
+  run;
 - a hold ECO on the routed database (`flow/eco_hold.tcl`, not wired into
   the flow) was run once on a copy of route-4's ECO database: 882 hold
   buffers and 7 stronger clock leaf buffers, 215 router markers after the
