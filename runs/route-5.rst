@@ -95,12 +95,13 @@ of each pass:
 
 ::
 
-   pass      0     1     2    3    4    5    6    7    8    9   10   11
-   markers 59506 27129 24687 7368 4397 3369 2889 2578 2215 1778 1487 1309
-   minutes  25    25    18   17   12   11   10   10   10   12   20   31
+   pass      0     1     2    3    4    5    6    7    8    9   10   11   12   13
+   markers 59506 27129 24687 7368 4397 3369 2889 2578 2215 1778 1487 1336 1309 1229
+   minutes  25    25    18   17   12   11   10   10   10   12   20   28   31   48
 
 route-4 had 52,811, 22,112 and 19,640 after its first three passes and
-1,013 and 749 after its eleventh and twelfth: this run is 13 to 75% worse at every pass,
+1,013, 749, 587 and 495 after its eleventh to fourteenth: this run is 13 to 148%
+worse at every pass,
 where the OAI22x1 padding trial (placement to global route run again from
 route-4's global placement, with the same global-route stage) was better
 than route-4 at every pass (217 against 749 after twelve). Besides the 17
@@ -181,7 +182,15 @@ mend's fix (commit a47a807; in t9 the mend found no clock net to skip),
 so the two changes are not told apart by it. Setup in t9 ends at
 ``scan_out[4]`` (-58.8 ps, from its chain's last flop to the new buffer at
 the pin on the left edge) and at ``u_dispatch.g_slice[15].src_b`` flops
-(-54.4 ps); neither was traced before this record was written.
+(-54.4 ps). Read on t9's global-route database: ``scan_out[4]``'s chain
+ends on a collector flop (``g_collector[0]...g_slice[15].value[18]``) far
+from the left edge, and its path runs through eight long-wire repeaters
+to the BUFx12f at the pin, 483 ps against the port's 500 ps output
+budget less the clock's arrival; the dispatch path is the ``ctl_cid``
+broadcast (950 ps of data), captured through a band clock gate whose
+parent ``clkbuf_2_2_0_clk_band`` now drives 19 loads (47.4 fF, 60.7 ps
+slew) because the cut leaves' copies hang on it. Both are left to the
+next run's repair and ECO; the parent's load is a cost of the cut.
 
 Ideas judged and dropped
 ------------------------

@@ -38,8 +38,8 @@ placement on (`flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
 `signoff/pending`, none of which continuous integration runs.
 
 Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) was in
-detailed route when this was written, with 1,309 router markers after
-its twelfth pass against route-4's 749; it has no sign-off verdict
+detailed route when this was written, with 1,229 router markers after
+its fourteenth pass of 17 against route-4's 495; it has no sign-off verdict
 yet, and no figure in the table below comes from it.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
@@ -149,7 +149,7 @@ Still without a fix:
   until the band tree is fixed;
 - the read-path hold margin at the tree stage (commit 2be687a, in run
   `route-5`) added 2,203 hold buffers, and route-5's router markers run
-  13 to 75% over route-4's at every pass so far; by reasoning the extra
+  13 to 148% over route-4's at every pass so far; by reasoning the extra
   buffers are the likelier cause, not tested apart;
 - the far-end slew mend put four BUFx4f on a clock net in route-5's
   global route (62 ps each on four leaves, hold -58.7 ps at FF on
