@@ -185,8 +185,9 @@ the pin on the left edge) and at ``u_dispatch.g_slice[15].src_b`` flops
 (-54.4 ps). Read on t9's global-route database: ``scan_out[4]``'s chain
 ends on a collector flop (``g_collector[0]...g_slice[15].value[18]``) far
 from the left edge, and its path runs through eight long-wire repeaters
-to the BUFx12f at the pin, 483 ps against the port's 500 ps output
-budget less the clock's arrival; the dispatch path is the ``ctl_cid``
+to the BUFx12f at the pin: 483 ps of path, launched 45 ps after the
+mean clock arrival that the port's budget counts from (required 969.4 ps,
+arrival 1,028.3 ps); the dispatch path is the ``ctl_cid``
 broadcast (950 ps of data), captured through a band clock gate whose
 parent ``clkbuf_2_2_0_clk_band`` now drives 19 loads (47.4 fF, 60.7 ps
 slew) because the cut leaves' copies hang on it. Both are left to the
