@@ -77,6 +77,12 @@ set read_ends [get_pins *u_collector*value*/D]
 set_min_delay 25 -from $macros -to $read_ends
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 unset_path_exceptions -hold -from $macros -to $read_ends
+# With the margin, the repair ends with RSZ-0064 and leaves scan inputs
+# under the margin at the fast corner (-12.4 ps in trial t9 on route-5's
+# databases, +5.4 ps without the margin). A second pass on the design's
+# own requirements mends them: +5.4 ps at FF and +24.1 ps at SS, for 110
+# more buffers (trial t11).
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 source $project_dir/flow/padding.tcl
 detailed_placement
 optimize_mirroring

@@ -193,6 +193,46 @@ parent ``clkbuf_2_2_0_clk_band`` now drives 19 loads (47.4 fF, 60.7 ps
 slew) because the cut leaves' copies hang on it. Both are left to the
 next run's repair and ECO; the parent's load is a cost of the cut.
 
+The read-path hold margin with the cut leaves
+---------------------------------------------
+
+Trial ``t10``: t9's tree database, the clock-tree stage without the
+read-path margin, then the global-route stage (4 threads). Hold read on
+each trial's global-route database with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t9 (margin)
+     - t10 (no margin)
+   * - hold buffers
+     - 13,812
+     - 11,266
+   * - worst hold slack at the tree stage, FF / SS
+     - -12.4 / +24.1 ps
+     - +5.4 / +9.1 ps
+   * - hold violators at SS, global route (worst)
+     - 1 (-0.9 ps)
+     - 324 (-19.0 ps), every one a collector flop's D from a macro
+   * - hold violators at FF, global route (worst)
+     - 725 (-24.2 ps)
+     - 493 (-17.8 ps)
+   * - worst setup slack, global route
+     - -58.8 ps
+     - -47.5 ps (``scan_out[4]``)
+
+So the cut leaves do not remove the read paths' slow-corner hold misses;
+the margin does, and is kept. With it, the tree stage's hold repair ends
+with RSZ-0064 and leaves -12.4 ps at FF on scan inputs, which it did not
+without the margin.
+
+Trial ``t11``: as t9, with a second hold repair in the clock-tree stage
+after the margin is taken off. At the tree stage: 13,922 hold buffers,
+hold +5.4 ps at FF and +24.1 ps at SS, setup -41.3 ps. The second pass is
+in ``flow/cts.tcl`` since the commit of this record; t11's global route
+had not ended when it was written.
+
 Ideas judged and dropped
 ------------------------
 

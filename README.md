@@ -148,7 +148,11 @@ Still without a fix:
   against -15.8 and -16.4 before, on the spread leaves above. Dropped
   until the band tree is fixed;
 - the read-path hold margin at the tree stage (commit 2be687a, in run
-  `route-5`) added 2,203 hold buffers, and route-5's router markers run
+  `route-5`) is still needed with the cut leaves (without it, 324 read
+  paths miss hold at SS on global-route parasitics in a trial); its
+  repair left scan inputs at -12.4 ps at FF, which a second hold pass
+  after the margin now mends (+5.4 ps, 110 more buffers, trial t11 in
+  `runs/route-5.rst`). The margin added 2,203 hold buffers, and route-5's router markers run
   13 to 148% over route-4's at every pass so far; by reasoning the extra
   buffers are the likelier cause, not tested apart;
 - the far-end slew mend put four BUFx4f on a clock net in route-5's
