@@ -34,7 +34,8 @@ compared). All the project's
 own checks pass. Continuous integration (`.ci/run`) passed on commit
 770b96d, in a clean clone; later commits change flow stages from
 placement on (`flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
-`flow/cts.tcl`, `flow/slew_mend.tcl`), documents, pictures and
+`flow/tree.tcl`, `flow/cts.tcl`, `flow/slew_mend.tcl`, and the unwired
+trial `flow/eco_hold.tcl`), documents, pictures and
 `signoff/pending`, none of which continuous integration runs.
 
 Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) was in
