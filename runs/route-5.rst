@@ -230,8 +230,11 @@ without the margin.
 Trial ``t11``: as t9, with a second hold repair in the clock-tree stage
 after the margin is taken off. At the tree stage: 13,922 hold buffers,
 hold +5.4 ps at FF and +24.1 ps at SS, setup -41.3 ps. The second pass is
-in ``flow/cts.tcl`` since the commit of this record; t11's global route
-had not ended when it was written.
+in ``flow/cts.tcl`` since commit eda2166. At t11's global route: setup
+-52.7 ps (TNS -134.1 ps), no hold violator at SS, 389 at FF (worst -21.2
+ps, none on the read paths), against t9's 1 and 725 (-24.2 ps). The FF
+misses left on global-route parasitics are the next run's to see after
+routing.
 
 Ideas judged and dropped
 ------------------------

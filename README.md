@@ -32,11 +32,12 @@ the sign-off command with `--record` on the same build renewed
 routing, drc, lvs, slack, clocks, electrical; the record written, not
 compared). All the project's
 own checks pass. Continuous integration (`.ci/run`) passed on commit
-770b96d, in a clean clone; later commits change flow stages from
-placement on (`flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
+28af0ad, in a clean clone; later commits change documents and
+`signoff/pending` only. Since route-4, the flow stages from placement on
+changed (`flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
 `flow/tree.tcl`, `flow/cts.tcl`, `flow/slew_mend.tcl`, and the unwired
-trial `flow/eco_hold.tcl`), documents, pictures and
-`signoff/pending`, none of which continuous integration runs.
+trial `flow/eco_hold.tcl`); continuous integration runs the flow only
+through global placement.
 
 Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) was in
 detailed route when this was written, with 1,229 router markers after
@@ -153,7 +154,8 @@ Still without a fix:
   paths miss hold at SS on global-route parasitics in a trial); its
   repair left scan inputs at -12.4 ps at FF, which a second hold pass
   after the margin now mends (+5.4 ps, 110 more buffers, trial t11 in
-  `runs/route-5.rst`). The margin added 2,203 hold buffers, and route-5's router markers run
+  `runs/route-5.rst`; at t11's global route no hold miss at SS and 389
+  at FF, worst -21.2 ps). The margin added 2,203 hold buffers, and route-5's router markers run
   13 to 148% over route-4's at every pass so far; by reasoning the extra
   buffers are the likelier cause, not tested apart;
 - the far-end slew mend put four BUFx4f on a clock net in route-5's
