@@ -95,12 +95,12 @@ of each pass:
 
 ::
 
-   pass      0     1     2    3    4    5    6    7    8    9   10   11   12   13
-   markers 59506 27129 24687 7368 4397 3369 2889 2578 2215 1778 1487 1336 1309 1229
-   minutes  25    25    18   17   12   11   10   10   10   12   20   28   31   48
+   pass      0     1     2    3    4    5    6    7    8    9   10   11   12   13   14   15
+   markers 59506 27129 24687 7368 4397 3369 2889 2578 2215 1778 1487 1336 1309 1229 1161  969
+   minutes  25    25    18   17   12   11   10   10   10   12   20   28   31   48   53   52
 
 route-4 had 52,811, 22,112 and 19,640 after its first three passes and
-1,013, 749, 587 and 495 after its eleventh to fourteenth: this run is 13 to 148%
+1,013, 749, 587, 495, 448 and 439 after its eleventh to sixteenth: this run is 13 to 159%
 worse at every pass,
 where the OAI22x1 padding trial (placement to global route run again from
 route-4's global placement, with the same global-route stage) was better
@@ -111,9 +111,11 @@ flops' inputs, near the same channels) and the four clock-net mend
 buffers. By reasoning, the hold buffers are the likelier cause; it was
 not tested apart.
 
-The run was still in detailed route when this record was written (the
-passes after the tenth take 20 minutes or more each); the table gets the
-rest of its passes, and the run its sign-off, once they are done. The
+The run was in its last router pass when this record was written (the
+passes from the eleventh on took 20 to 53 minutes each), too late for the
+ECO, final and sign-off stages to run within the working session; the
+table gets its last pass, and the run its sign-off, if the build folder's
+routed database survives. The
 stages after routing are those of commit 2be687a.
 
 Clock-pin slew and hold: the band tree's spread leaves

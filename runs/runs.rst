@@ -84,11 +84,11 @@ deck's count.
      - route-4.rst
    * - ``route-5``
      - 2be687a
-     - detailed route, in its fifteenth pass of 17 when recorded (1,229 markers after fourteen)
+     - detailed route, in its last pass of 17 when recorded (969 markers after sixteen)
      - -40.1 (global route)
      - -291
      - -58.7 (global route, FF)
      - 0
-     - 1,229 (router, after fourteen passes)
+     - 969 (router, after sixteen passes)
      - 7,641 (placed)
      - route-5.rst

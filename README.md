@@ -40,8 +40,8 @@ trial `flow/eco_hold.tcl`); continuous integration runs the flow only
 through global placement.
 
 Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) was in
-detailed route when this was written, with 1,229 router markers after
-its fourteenth pass of 17 against route-4's 495; it has no sign-off verdict
+detailed route when this was written, with 969 router markers after
+its sixteenth pass of 17 against route-4's 439; it has no sign-off verdict
 yet, and no figure in the table below comes from it.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
@@ -156,7 +156,7 @@ Still without a fix:
   after the margin now mends (+5.4 ps, 110 more buffers, trial t11 in
   `runs/route-5.rst`; at t11's global route no hold miss at SS and 389
   at FF, worst -21.2 ps). The margin added 2,203 hold buffers, and route-5's router markers run
-  13 to 148% over route-4's at every pass so far; by reasoning the extra
+  13 to 159% over route-4's at every pass so far; by reasoning the extra
   buffers are the likelier cause, not tested apart;
 - the far-end slew mend put four BUFx4f on a clock net in route-5's
   global route (62 ps each on four leaves, hold -58.7 ps at FF on
