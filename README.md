@@ -174,6 +174,13 @@ router does (route-4's eighteenth pass took its markers from 358 to
 
 Other open items:
 
+- Run length: from placement to a verdict took 6 hours 15 minutes in
+  route-4, and route-5's detailed route alone ran past 6 hours 30 minutes
+  (its later passes 45 to 53 minutes each). The next run starts from the
+  tree stage with the cut leaves, the second hold pass and the slew mend's
+  fix (commits 41fbe48, eda2166, a47a807); none of these has reached
+  detailed route yet.
+
 - The ECO stage repairs setup by threshold swaps only. A form that sized
   cells and added hold buffers sent the detailed router back over the
   whole design and was dropped (`runs/route-2.rst`, ECO).
