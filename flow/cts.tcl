@@ -72,17 +72,36 @@ estimate_parasitics -placement
 # session only their hold requirement is raised by 25 ps (a minimum delay
 # from the macros to the collector flops' D pins, taken off again after the
 # repair; it is no part of the design's constraints).
+#
+# Hold repair takes the buffer with the most delay per area. With the
+# narrow cells barred that was BUFx2 (12.8 ps at FF for 0.087 um2), and
+# route-5 got 13,753 hold buffers, some 300 of them in each channel under
+# the lower macro row, where the router's markers gather: ch2 (x 230 to
+# 256 um), clean in route-4 with 37 hold buffers, held 300 markers after
+# ten passes with 382. The hold-delay cells HB1xp67 to HB4xp67 have two
+# pins each and are freed for these passes only; the repair picks HB4xp67
+# (33.8 ps at FF for 0.102 um2, 2.6 times BUFx2's delay per area).
+# Setup violations are not allowed to the repair: it then keeps no buffer
+# that worsens the worst setup slack. Allowed, an HB4xp67 (115 ps at SS)
+# went onto the write path's clock-gate enable path and setup at SS fell
+# from -45.4 to -88.9 ps; not allowed, it ended at -44.0 ps with the same
+# 9,200 buffers and the same hold slack (+5.5 ps at FF, +24.4 ps at SS),
+# in a trial on this run's tree database (route-6).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set macros [get_cells -filter "ref_name == fakeram7_64x256" *]
 set read_ends [get_pins *u_collector*value*/D]
 set_min_delay 25 -from $macros -to $read_ends
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 unset_path_exceptions -hold -from $macros -to $read_ends
 # With the margin, the repair ends with RSZ-0064 and leaves scan inputs
 # under the margin at the fast corner (-12.4 ps in trial t9 on route-5's
 # databases, +5.4 ps without the margin). A second pass on the design's
 # own requirements mends them: +5.4 ps at FF and +24.1 ps at SS, for 110
-# more buffers (trial t11).
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+# more buffers (trial t11). With the hold-delay cells the first pass ends
+# within the margin and the second finds nothing to mend; it stays as the
+# guard on the design's own requirements.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 source $project_dir/flow/padding.tcl
 detailed_placement
 optimize_mirroring
