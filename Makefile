@@ -85,7 +85,7 @@ $(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/scan.odb flow/pins.tcl flow/outline.tcl $(ST
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/pins.odb flow/pdn.tcl flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/pdn.odb flow/global_place.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/pdn.odb flow/global_place.tcl flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/global_place.odb flow/place.tcl flow/padding.tcl flow/picture.py flow/outline.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))

@@ -10,8 +10,32 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # The timing-driven passes repair on the fly. Their buffers are not kept,
 # because they string the scan enable into a chain of over 3 ns.
+#
+# The channels of the lower macro row carry the pins of both rows' macros,
+# and there the write-data selects (OAI22x1), the read-data selects
+# (AO22x1, OR4x1) and their repeaters filled 26 to 29% of the channel at
+# the placement stage of run route-5, 51% in the box of 20 x 20 um at x 140
+# to 160, y 50 to 70 where most of the router's markers lay (the upper
+# row's channels, which route clean, 17%). A partial blockage caps the
+# density over each of them for global placement only, and goes before
+# the cells are legalized. In a trial on route-5's grid database, the
+# placement stage then had 17 to 18% in those channels and 25% in the box,
+# and setup at SS +4.8 ps against -10.6 ps.
+source $project_dir/flow/outline.tcl
+set channel_caps {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x0 [expr {$field_x + $pair * $pair_width + $macro_width}]
+    set y0 [lindex $row_y 0]
+    lappend channel_caps [create_blockage -region [list $x0 $y0 [expr {$x0 + $channel}] [expr {$y0 + $macro_height}]] -max_density 40]
+}
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1 \
     -keep_resize_below_overflow 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+puts "global_place: [llength $channel_caps] channel density caps, taken off after global placement"
 
 # SCAN CHAINS
 
