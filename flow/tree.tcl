@@ -133,6 +133,76 @@ foreach net [$block getNets] {
 }
 puts "tree: $split_leaves spread leaves cut, $split_buffers leaf buffers added"
 
+# FAR BRANCHES
+
+# The register tree's builder left branch nets whose driver stands far
+# from some of its loads: in run route-6, clknet_4_10__leaf_clk_regs, a
+# BUFx24 at x 243 um, drives four leaf buffers 90 um to its right, in the
+# channel at x 330, whose inputs read 322 to 326 ps of slew at SS on
+# global-route parasitics (limit 320); the crossbar select flops under
+# them missed hold at FF by up to 86.6 ps there. Each net of the register
+# tree whose loads include clock buffers gets, for its loads more than 80
+# um from the driver (along x plus along y), a BUFx12f repeater at the
+# centre of each run of them at most 30 um long along x, fed from the net.
+# On route-6's clock_main database that is 5 nets and 5 repeaters; at 45
+# um it would have been 18 nets, the tree's upper levels among them, whose
+# long wires are its design. The registers' rounds below legalize them.
+set far_limit [expr {80 * $dbu}]
+set far_nets 0
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match clkbuf_* [$source getName]]} continue
+    if {![string match *_clk_regs [$net getName]]} continue
+    set box [$source getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    set buffer_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} { incr buffer_loads }
+        set box [$load getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+            lappend far [list $iterm $x]
+        }
+    }
+    if {$buffer_loads == 0 || [llength $far] == 0} continue
+    set far [lsort -integer -index 1 $far]
+    set runs {}
+    set run {}
+    set start [lindex $far 0 1]
+    foreach load $far {
+        if {[lindex $load 1] - $start > $leaf_diameter} {
+            lappend runs $run
+            set run {}
+            set start [lindex $load 1]
+        }
+        lappend run [lindex $load 0]
+    }
+    lappend runs $run
+    set index 0
+    foreach run $runs {
+        lassign [sink_centre $run] x y
+        set out [add_buffer "[$source getName]_far_$index" [$db findMaster BUFx12f_ASAP7_75t_L] $x $y $net]
+        foreach iterm $run {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        puts "tree: far branch [$net getName]: [llength $run] loads to [$source getName]_far_$index at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+        incr index
+        incr far_buffers
+    }
+    incr far_nets
+}
+puts "tree: $far_nets far branches, $far_buffers repeaters added"
+
 # MACRO CLOCK
 
 # The macros of a pair face each other across their channel, where both
