@@ -112,11 +112,10 @@ buffers. By reasoning, the hold buffers are the likelier cause; it was
 not tested apart.
 
 The run was in its last router pass when this record was written (the
-passes from the eleventh on took 20 to 53 minutes each), too late for the
-ECO, final and sign-off stages to run within the working session; the
-table gets its last pass, and the run its sign-off, if the build folder's
-routed database survives. The
-stages after routing are those of commit 2be687a.
+passes from the eleventh on took 20 to 53 minutes each), and the working
+session ended before that pass did: the run has no routed database, no
+last-pass count and no sign-off verdict. Its successors are runs
+``route-6`` and ``route-7``.
 
 Clock-pin slew and hold: the band tree's spread leaves
 ------------------------------------------------------

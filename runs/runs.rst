@@ -84,7 +84,7 @@ deck's count.
      - route-4.rst
    * - ``route-5``
      - 2be687a
-     - detailed route, in its last pass of 17 when recorded (969 markers after sixteen)
+     - detailed route, ended with the working session in its last pass of 17 (969 markers after sixteen)
      - -40.1 (global route)
      - -291
      - -58.7 (global route, FF)
@@ -92,3 +92,23 @@ deck's count.
      - 969 (router, after sixteen passes)
      - 7,641 (placed)
      - route-5.rst
+   * - ``route-6``
+     - 95224da
+     - detailed route (thirteen passes), running when recorded
+     - -43.8 (global route)
+     - -123
+     - -86.6 (global route, FF)
+     - 0
+     - running
+     - 7,641 (placed)
+     - route-6.rst
+   * - ``route-7``
+     - ea989f4
+     - detailed route (thirteen passes), running when recorded
+     - -56.1 (global route)
+     - -395
+     - -11.4 (global route, FF)
+     - 0
+     - running
+     - 7,718 (placed)
+     - route-7.rst

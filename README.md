@@ -34,15 +34,21 @@ compared). All the project's
 own checks pass. Continuous integration (`.ci/run`) passed on commit
 28af0ad, in a clean clone; later commits change documents and
 `signoff/pending` only. Since route-4, the flow stages from placement on
-changed (`flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
+changed (`flow/global_place.tcl`, `flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
 `flow/tree.tcl`, `flow/cts.tcl`, `flow/slew_mend.tcl`, and the unwired
 trial `flow/eco_hold.tcl`); continuous integration runs the flow only
 through global placement.
 
-Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) was in
-detailed route when this was written, with 969 router markers after
-its sixteenth pass of 17 against route-4's 439; it has no sign-off verdict
-yet, and no figure in the table below comes from it.
+Run `route-5` (scripts of commit 2be687a, `runs/route-5.rst`) ended with
+its working session in its last router pass, without a routed database or
+a verdict. Two runs follow it, each with `make signoff` in a build folder
+of its own: `route-6` (commit 95224da: hold repair with the hold-delay
+cells, the band tree's spread leaves cut, thirteen router passes;
+`runs/route-6.rst`) and `route-7` (commit ea989f4: route-6's scripts plus
+density caps over the lower macro row's channels during global placement
+and a repeater for the register tree's far branches; `runs/route-7.rst`).
+Both were in detailed route when this was written, with no verdict yet;
+no figure in the table below comes from them.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
@@ -124,7 +130,16 @@ Still without a fix:
   below, was under trial on copies of route-4's databases: 217 router
   markers after twelve passes against route-4's 749 (after ten, 400 of
   its 534 still lay in the same channel); the trial ended with the working
-  session. It is in the flow since commit 2be687a and in run `route-5`;
+  session. It is in the flow since commit 2be687a, but route-5 routed
+  worse than route-4 at every pass. Counted on route-5's placement, the
+  lower row's channels were 26 to 29% full and the spot's box 51%, against
+  17% in the upper row's channels, which route clean. Since commit 57845c9
+  a partial placement blockage at 40% over each lower-row channel steers
+  global placement (taken off before legalization): in run `route-7` the
+  channels are 18 to 21% full at global route and the box 28%, and the
+  router's first two passes left 48,053 and 16,854 markers against
+  route-6's 59,444 and 27,353. Route-7's later passes and verdict are
+  pending;
 - hold: the flow repairs hold only at the clock tree stage, on placement
   estimates with a 10 ps margin. On global-route parasitics a hold repair
   did not end its first pass in 37 minutes, hold uncertainty taken from a
@@ -176,10 +191,9 @@ Other open items:
 
 - Run length: from placement to a verdict took 6 hours 15 minutes in
   route-4, and route-5's detailed route alone ran past 6 hours 30 minutes
-  (its later passes 45 to 53 minutes each). The next run starts from the
-  tree stage with the cut leaves, the second hold pass and the slew mend's
-  fix (commits 41fbe48, eda2166, a47a807); none of these has reached
-  detailed route yet.
+  (its later passes 45 to 53 minutes each). The router now stops after
+  thirteen passes (commit 95224da), so that a run from the clock tree
+  reaches sign-off within one working session.
 
 - The ECO stage repairs setup by threshold swaps only. A form that sized
   cells and added hold buffers sent the detailed router back over the
