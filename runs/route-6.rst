@@ -73,3 +73,24 @@ The global route has no overflow, at a total use of 25.11% (route-5:
 - Setup on global-route parasitics: -43.8 ps on the write path's clock
   gate enables, the same family as route-5's -40.1 ps, left to the ECO
   stage.
+
+Detailed route
+--------------
+
+Markers after each pass, with the elapsed minutes of each pass (run
+``route-7`` routed beside it on the same machine, 8 threads each):
+
+::
+
+   pass      0     1     2    3    4    5    6    7
+   markers 59444 27353 25390 8347 5052 3710 3327 2806
+   minutes  25    23    20   16   15   12   10   11
+
+Route-5 had 59,506, 27,129, 24,687, 7,368, 4,397, 3,369, 2,889 and 2,578
+after the same passes: the 4,553 fewer hold buffers did not make the
+router's work lighter, which fits the count of hold buffers in the
+channels above (unchanged). Run ``route-7``, with the density caps over
+the channels, had 100 markers after its eighth pass against this run's
+2,806, so this run was stopped in its ninth pass (at 02:02, by its make's
+process group) to give the machine to route-7's later stages. It has no
+routed database and no sign-off verdict.

@@ -94,12 +94,12 @@ deck's count.
      - route-5.rst
    * - ``route-6``
      - 95224da
-     - detailed route (thirteen passes), running when recorded
+     - detailed route, stopped in its ninth pass of 13 in favour of ``route-7``
      - -43.8 (global route)
      - -123
      - -86.6 (global route, FF)
      - 0
-     - running
+     - 2,806 (router, after eight passes)
      - 7,641 (placed)
      - route-6.rst
    * - ``route-7``

@@ -32,8 +32,7 @@ the sign-off command with `--record` on the same build renewed
 routing, drc, lvs, slack, clocks, electrical; the record written, not
 compared). All the project's
 own checks pass. Continuous integration (`.ci/run`) passed on commit
-28af0ad, in a clean clone; later commits change documents and
-`signoff/pending` only. Since route-4, the flow stages from placement on
+2abbf20, in a clean clone (36 minutes). Since route-4, the flow stages from placement on
 changed (`flow/global_place.tcl`, `flow/route.tcl`, `flow/padding.tcl`, `flow/place.tcl`,
 `flow/tree.tcl`, `flow/cts.tcl`, `flow/slew_mend.tcl`, and the unwired
 trial `flow/eco_hold.tcl`); continuous integration runs the flow only
