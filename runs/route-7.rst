@@ -100,3 +100,90 @@ the dispatch slices' ``src_c`` flops (``u_dispatch.g_slice[0].src_c[0]``),
 left to the ECO stage; hold at FF ends at -11.4 ps on ``wb_in_data`` scan
 inputs (route-6: -86.6 ps under the far leaves), and no pin is over the
 slew limit (route-6: four, the far leaves' inputs).
+
+Detailed route
+--------------
+
+Markers after each pass, with the elapsed minutes of each pass (1 hour
+42 minutes in all; run ``route-6`` routed beside it until its ninth pass):
+
+::
+
+   pass      0     1     2    3   4   5   6   7  8  9 10 11 12
+   markers 48053 16854 14776 2319 816 357 173 100 64 59 23 23  1
+   minutes  20    20    20   12   5   3   2   1  9  2  3  1  4
+
+Route-6 had 59,444, 27,353, 25,390, 8,347, 5,052, 3,710, 3,327 and 2,806
+after its first eight passes, and route-4 358 after seventeen (4 hours
+26 minutes for eighteen). The one marker left is a metal spacing on M6
+at (101.74, 157.70) um between ``net13817`` and the obstruction that
+keeps routing out of the notch, whose edge lies at x = 101.8 um.
+
+ECO and final stages
+--------------------
+
+::
+
+   eco: routed: worst setup slack at the slow corner: clk -30.6 ps, pclk 4791.9 ps
+   eco: routed: worst hold slack at the fast corner: clk -10.7 ps, pclk 5.9 ps
+   eco: routed: worst hold slack at the slow corner: clk 9.3 ps
+   eco: 4 cells swapped to another threshold flavour, no cell moved or resized, no connection or wire changed
+   eco: after eco: worst setup slack at the slow corner: clk -2.3 ps, pclk 4791.9 ps
+   final: worst setup slack at the slow corner: clk -2.3 ps, pclk 4791.9 ps
+   final: worst hold slack at the fast corner: clk -10.7 ps, pclk 5.9 ps
+   final: worst hold slack at the slow corner: clk 9.3 ps
+
+The project's own checks all passed (x-after-reset, floorplan, scan-shift,
+vt-mix, utilization, pin-sides, gds-layers; grid-share and bench-figures
+run by hand after the sign-off, as ``make signoff`` stops at a failing
+verdict before them). ``route-7-layout.png`` is the routed design
+(flow/layout_picture.py on the GDS), ``route-7-place.png`` the placement
+stage's picture and ``route-7-congestion.png`` the global route's map.
+
+Sign-off
+--------
+
+The sign-off command's own lines for each check that did not pass
+(``make signoff``; pending rows of route-4 in force; the bracketed
+pending texts cut here):
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 598 s
+           fail pending/shorts: nothing fails under the pending row poyang_rf:lvs:shorts: remove the row
+   FAIL  electrical   11 of 14 items passed, 1225 s
+           fail pending/port_buffers: nothing fails under the pending row poyang_rf:electrical:port_buffers: remove the row
+           fail slew/func/SS: 56 pins over; worst _43963_/B1 0.4011 ns (at most 0.32), hold21826/Y 0.3991 ns (at most 0.32)
+           fail slew/shift/SS: 56 pins over; worst _43963_/B1 0.4011 ns (at most 0.32), hold21826/Y 0.3991 ns (at most 0.32)
+   OPEN  slack        37 of 39 items passed, 1228 s
+           fail hold/func/FF: -0.01042 ns (at least 0), g_bank[4].u_bank.g_slice[13].select_lr$_DFF_P_/QN to g_bank[7].u_bank.g_slice[4].select_lr$_DFF_P_/SI; 12 of 22303 endpoints miss, by 0.02769 ns in all
+           fail hold/shift/FF: (the same)
+   FAIL  routing      5 of 7 items passed, 2107 s
+           fail pending/shorts: nothing fails under the pending row poyang_rf:routing:shorts: remove the row
+           fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: net13817 and obstruction: ... at 101.769 157.712 um
+   FAIL  clocks       16 of 17 items passed, 2455 s
+           fail pending/slew/*: nothing fails under the pending row poyang_rf:clocks:slew/*: remove the row
+   FAIL  drc          3 of 4 items passed, 2807 s
+           fail pending/rule/*: nothing fails under the pending row poyang_rf:drc:rule/*: remove the row
+           note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+           note: 151620 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  record       16 of 18 items passed, 0 s
+           fail cell_area_um2: 8970.7, recorded as 8751.1 (within 175)
+           fail wire_length_um: 1.1831e+06, recorded as 1.1433e+06 (within 2.29e+04)
+   SIGNOFF FAIL poyang_rf (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Passed with figures: setup +5.8 ps at SS (``lr_valid`` to
+``u_write_path.lr_write_ptr``), +110.7 at TT, +160.7 at FF; hold +6.0 ps at
+SS and +0.8 ps at TT; port skew 49.7 ps at SS (limit 50); clock-pin slew
+31.0 ps at TT; static IR drop 2.88% (VDD) and 2.79% (VSS); power 131.5 mW
+at TT; 54,451 placed cells, 8,970.7 um2 of cell area, 1,183,146 um of wire.
+
+The worst hold path at FF is a scan-chain link with no buffer between
+two register-tree leaves: launched through ``clkbuf_leaf_140_clk_regs``
+(clock at 260.8 ps) and captured through the repeater ``wire17723`` and
+``clkbuf_leaf_152_clk_regs`` (342.7 ps). The slew pins at SS are outputs
+of hold-delay cells (HB4xp67) and the pins they drive, scan outputs into
+the next flop's scan input, and long-wire repeaters' inputs; the worst
+is ``_43963_/B1`` at 401 ps. Of the stale rows, ``signoff/pending`` lost
+five (routing shorts, DRC, LVS, clock slew, port buffers) and got this
+run's figures in the other three (commit 30ac13e).

@@ -104,11 +104,11 @@ deck's count.
      - route-6.rst
    * - ``route-7``
      - ea989f4
-     - detailed route (thirteen passes), running when recorded
-     - -56.1 (global route)
-     - -395
-     - -11.4 (global route, FF)
+     - GDS and a whole sign-off verdict (SIGNOFF FAIL: record and five stale open-item rows)
+     - +5.8
      - 0
-     - running
-     - 7,718 (placed)
+     - -10.4
+     - 0
+     - 1 (router, after thirteen passes), 0 (deck)
+     - 8,971 (sign-off)
      - route-7.rst
