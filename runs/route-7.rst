@@ -187,3 +187,30 @@ the next flop's scan input, and long-wire repeaters' inputs; the worst
 is ``_43963_/B1`` at 401 ps. Of the stale rows, ``signoff/pending`` lost
 five (routing shorts, DRC, LVS, clock slew, port buffers) and got this
 run's figures in the other three (commit 30ac13e).
+
+With the open items renewed (commit 30ac13e), ``signoff run
+signoff/poyang_rf.toml -j 8 --record --out build/signoff/record`` on the
+same build wrote ``runs/signoff.csv`` and ended:
+
+::
+
+   OPEN  electrical   11 of 13 items passed, 587 s
+   OPEN  slack        37 of 39 items passed, 593 s
+   OPEN  routing      5 of 6 items passed, 2036 s
+   SIGNOFF OPEN poyang_rf (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ECO trial on the routed database (t15)
+--------------------------------------
+
+On a copy of this run's ECO database and its extracted parasitics (4
+threads), a script from ``flow/eco_hold.tcl`` without its clock-slew
+part: design repair with a 10 ps slew margin (84 slew misses on the
+flow's extraction; 46 buffers in 52 nets, 43 cells resized), hold repair
+with a 5 ps margin (37 endpoints, 38 buffers), only new and resized cells
+legalized, the wires of every changed net and of ``net13817`` (the last
+marker) taken off, 249 nets in all. The detailed router stopped in its
+first pass with DRT-1231 on ``g_collector[1]...g_slice[13].value[9]/SE``,
+a pin of ``scan_en_tree_0_922_out``, which the ECO had not touched; with
+that net's wires taken off as well, it stopped again on
+``u_write_path.g_slice[11].wb_value[4]/D``. The trial ended there, with no
+result on timing; it is not in the flow.

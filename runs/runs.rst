@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2`` and ``route-4``.
-Hold is at the fast corner (``route-2`` and ``route-4``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4`` and ``route-7``.
+Hold is at the fast corner (``route-2``, ``route-4`` and ``route-7``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 

@@ -27,9 +27,10 @@ left under them (five stale rows), and the record check found the cell
 area 2.5% and the wire length 3.5% over run `route-4`'s record
 (`runs/signoff.csv`). What fails beyond that is on the pending list:
 one router marker, 56 slew pins at SS and hold at FF. `signoff/pending`
-now holds this run's figures; a run of the sign-off command with
-`--record` on the same build, to renew `runs/signoff.csv`, had not ended
-when this was written. All the project's own checks pass on route-7
+now holds this run's figures, and a second run of the sign-off command
+with `--record` on the same build renewed `runs/signoff.csv` and ended
+**SIGNOFF OPEN** (25 checks passed; open: routing, slack, electrical; the
+record written, not compared). All the project's own checks pass on route-7
 (the scan shift, Vt mix, utilization, pin sides, GDS layers, floorplan,
 four-state reset, grid share and bench figures). Continuous integration
 (`.ci/run`) passed on commit 2abbf20, in a clean clone (36 minutes).
@@ -54,9 +55,10 @@ Open (figures from `route-7`, causes in `signoff/pending`):
 - Slew at SS: 56 pins over 320 ps (worst 401 ps), none at TT or FF, on
   hold-delay cells' outputs and the nets they drive, scan links and
   long-wire repeaters' inputs.
-- The record: cell area and wire length moved by more than 2% from
+- The record: cell area and wire length had moved by more than 2% from
   `route-4`'s record, by this run's changes (hold-delay cells, the read
-  selects moved out of the channels); renewed by a `--record` run.
+  selects moved out of the channels); `runs/signoff.csv` now holds
+  route-7's figures.
 
 The design is one level, so flat timing is the level's own timing and no
 separate flat-timing script is needed.
@@ -110,18 +112,22 @@ route-7) and `route-7` give the trials behind each change.
 
 Still without a fix:
 
-- the last router marker (M6 spacing at the notch's edge): rerouting
-  that one net on the routed database, as a scripted ECO stage;
+- the last router marker (M6 spacing at the notch's edge), the slew
+  pins and the hold misses at FF: an ECO on a copy of route-7's ECO
+  database (trial t15: design repair and hold repair on the extracted
+  wires, 84 buffers, 43 cells resized, 249 nets rerouted with that
+  marker's net) stopped twice in the detailed router with DRT-1231 (a
+  pin without an access point, on a net that the ECO had not touched,
+  the second time after that net's wires were taken off too). Not in
+  the flow; the next try takes off every wire and keeps the guides;
 - hold at FF on 12 endpoints: the flow repairs hold at the clock tree
   stage only, on placement estimates with a 10 ps margin. A hold ECO on
   the routed database (`flow/eco_hold.tcl`, not wired into the flow) was
   tried once on route-4 with 882 buffers and made hold worse on the
-  spread band leaves that the tree stage now cuts; for route-7 a handful
-  of buffers on these scan links is the next step, not yet tried;
+  spread band leaves that the tree stage now cuts;
 - slew at SS on 56 pins: the global-route stage's repair judged them
-  under the limit on its estimate; a slew repair on the routed database,
-  or a stronger cell where a hold buffer drives a long wire, is not yet
-  tried;
+  under the limit on its estimate; a stronger cell where a hold buffer
+  drives a long wire is not yet tried;
 - port skew at SS stands at 49.7 ps, 0.3 ps inside its limit.
 
 Other open items:
@@ -169,7 +175,7 @@ Other open items:
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | seven-layer platform derivation, the floorplan check and the own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records, the layout pictures, and `signoff.csv`, the sign-off figures of run `route-4` as `signoff run --record` wrote them (the `record` check compares later runs with it) |
+| `runs/` | run table, run records, the layout pictures, and `signoff.csv`, the sign-off figures of run `route-7` as `signoff run --record` wrote them (the `record` check compares later runs with it) |
 
 ## Tools
 
