@@ -33,14 +33,16 @@ with `--record` on the same build renewed `runs/signoff.csv` and ended
 record written, not compared). All the project's own checks pass on route-7
 (the scan shift, Vt mix, utilization, pin sides, GDS layers, floorplan,
 four-state reset, grid share and bench figures). Continuous integration
-(`.ci/run`) passed on commit 2abbf20, in a clean clone (36 minutes).
+(`.ci/run`) passed on commit 9dbe00f, in a clean clone (about 40 minutes); later commits change documents only.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
 the structure, size, placement, macros, grid, parasitics, corners, power,
 SDC, exceptions and constraint checks, setup at every corner (+5.8 ps at
 SS, after four threshold swaps in the ECO stage), hold at SS (+6.0 ps) and
-TT (+0.8 ps), DRC (no marker in the deck's windows), LVS (connectivity,
+TT (+0.8 ps), DRC (no marker in the 200 of 1,000 windows that the deck
+ran on; the 151,620 markers in 15 rules that stock blocks break too are
+not judged by the sign-off), LVS (connectivity,
 no short), clock-pin slew (31.0 ps at TT against 60), port skew (49.7 ps
 at SS against 50), static IR drop (2.88% against 3%) and the port
 buffers.
