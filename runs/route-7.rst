@@ -214,3 +214,18 @@ a pin of ``scan_en_tree_0_922_out``, which the ECO had not touched; with
 that net's wires taken off as well, it stopped again on
 ``u_write_path.g_slice[11].wb_value[4]/D``. The trial ended there, with no
 result on timing; it is not in the flow.
+
+A third try, with a loop that takes off the wires of the net on each pin
+that the router reports with DRT-1231 and routes again (one more net,
+``u_write_path.wb_in_data[356]``), went through (``flow/eco_fix.tcl``,
+not in the flow; 6 threads, 25 minutes of detailed route). On the flow's
+own extraction of the result: setup -2.0 ps at SS (before: -2.3), hold
++5.1 ps at FF (before: -10.7) and +11.5 ps at SS (before: +9.3). The
+router, though, left 2,414 markers (5,403 after the first pass, 2,414
+after the fifth and after each later pass to the thirteenth): 1,085
+shorts, 676 end-of-line keep-outs, 202 corner spacings, 178 metal
+spacings and others, the first of them at x 64 to 67 um and x 136 um,
+low in the die. The database before the ECO had 1. So the ECO mends the
+timing but breaks the routing; why the router stopped improving after its
+fifth pass was not traced, and the sign-off command was not run on the
+result.

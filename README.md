@@ -116,12 +116,14 @@ Still without a fix:
 
 - the last router marker (M6 spacing at the notch's edge), the slew
   pins and the hold misses at FF: an ECO on a copy of route-7's ECO
-  database (trial t15: design repair and hold repair on the extracted
-  wires, 84 buffers, 43 cells resized, 249 nets rerouted with that
-  marker's net) stopped twice in the detailed router with DRT-1231 (a
-  pin without an access point, on a net that the ECO had not touched,
-  the second time after that net's wires were taken off too). Not in
-  the flow; the next try takes off every wire and keeps the guides;
+  database (trial t15, `flow/eco_fix.tcl`, not in the flow: design and
+  hold repair on the extracted wires, 84 buffers, 43 cells resized, 249
+  nets routed again) mended the timing on the flow's own extraction (hold
+  +5.1 ps at FF, +11.5 ps at SS, setup -2.0 ps) but left 2,414 router
+  markers, stuck from the fifth pass on, against 1 before it; its router
+  also stopped twice with DRT-1231 (a pin without an access point on a
+  net that the ECO had not touched) until a loop took those nets' wires
+  off too. Why the router stopped improving is not traced yet;
 - hold at FF on 12 endpoints: the flow repairs hold at the clock tree
   stage only, on placement estimates with a 10 ps margin. A hold ECO on
   the routed database (`flow/eco_hold.tcl`, not wired into the flow) was
