@@ -225,7 +225,12 @@ router, though, left 2,414 markers (5,403 after the first pass, 2,414
 after the fifth and after each later pass to the thirteenth): 1,085
 shorts, 676 end-of-line keep-outs, 202 corner spacings, 178 metal
 spacings and others, the first of them at x 64 to 67 um and x 136 um,
-low in the die. The database before the ECO had 1. So the ECO mends the
+low in the die. The database before the ECO had 1. Counted from the
+router's report: 1,817 of the 2,414 lie in the datapath band (y under 40
+um) at x 40 to 340 um, mostly on M3 to M5; the nets named most often are
+VDD (97) and VSS (69), nets of the new buffers (``net27447``, 55) and
+macro read-data nets such as ``g_bank[6].u_bank.u_sram_hi.rdata[152]``
+(51), the long nets that the slew repair cut. So the ECO mends the
 timing but breaks the routing; why the router stopped improving after its
 fifth pass was not traced, and the sign-off command was not run on the
 result.
