@@ -230,7 +230,7 @@ router's report: 1,817 of the 2,414 lie in the datapath band (y under 40
 um) at x 40 to 340 um, mostly on M3 to M5; the nets named most often are
 VDD (97) and VSS (69), nets of the new buffers (``net27447``, 55) and
 macro read-data nets such as ``g_bank[6].u_bank.u_sram_hi.rdata[152]``
-(51), the long nets that the slew repair cut. So the ECO mends the
+(51); whether the ECO changed those read-data nets was not checked. So the ECO mends the
 timing but breaks the routing; why the router stopped improving after its
 fifth pass was not traced, and the sign-off command was not run on the
 result.
