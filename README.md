@@ -33,7 +33,7 @@ with `--record` on the same build renewed `runs/signoff.csv` and ended
 record written, not compared). All the project's own checks pass on route-7
 (the scan shift, Vt mix, utilization, pin sides, GDS layers, floorplan,
 four-state reset, grid share and bench figures). Continuous integration
-(`.ci/run`) passed on commit 9dbe00f, in a clean clone (about 40 minutes); later commits change documents only.
+(`.ci/run`) passed on commit 9dbe00f, in a clean clone (about 40 minutes); later commits change documents and add the trial script `flow/eco_fix.tcl`, which no make target runs.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
