@@ -15,7 +15,7 @@ export PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place clock_main tree cts grt route eco final gds picture congestion views check-floorplan FORCE
+.PHONY: platform synth floorplan place clock_main tree cts grt route eco fix final gds picture congestion views check-floorplan FORCE
 .SECONDARY:
 
 platform: $(PLATFORM_DIR)/removed.txt
@@ -28,6 +28,7 @@ cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+fix: $(FLOW_DIR)/fix.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/final.png
@@ -101,7 +102,9 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/route.tcl $(STAGE_COMMON) FORC
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/eco.odb flow/fix.tcl flow/fix_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fix.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 
 # The ECO stage runs in two sessions: one finds the threshold swaps, the
@@ -110,6 +113,23 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	$(OPENROAD) flow/eco_apply.tcl > $(FLOW_DIR)/eco_apply.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_apply.log; exit 1; }
 	grep -hE "^eco: " $(FLOW_DIR)/eco.log $(FLOW_DIR)/eco_apply.log
+
+# The fix stage runs in two sessions: flow/fix.tcl makes the changes and
+# takes the wires off, flow/fix_route.tcl routes. The second stops when the
+# detailed router meets a pin without an access point, after it has written
+# the pin's net to fix_unroute.txt, and runs again; each run routes the
+# nets listed there anew.
+$(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.stamp
+	rm -f $(FLOW_DIR)/fix_unroute.txt $(FLOW_DIR)/fix_route_try*.log
+	$(OPENROAD) flow/fix.tcl > $(FLOW_DIR)/fix.log 2>&1 || { tail -20 $(FLOW_DIR)/fix.log; exit 1; }
+	@for try in 1 2 3 4 5; do \
+		if $(OPENROAD) flow/fix_route.tcl > $(FLOW_DIR)/fix_route.log 2>&1; then break; fi; \
+		cp $(FLOW_DIR)/fix_route.log $(FLOW_DIR)/fix_route_try$$try.log; \
+		if [ $$try = 5 ] || ! grep -q "^fix: pin without access point" $(FLOW_DIR)/fix_route.log; then \
+			tail -20 $(FLOW_DIR)/fix_route.log; exit 1; fi; \
+		grep "^fix: pin without access point" $(FLOW_DIR)/fix_route.log; \
+	done
+	grep -hE "^fix: " $(FLOW_DIR)/fix.log $(FLOW_DIR)/fix_route.log | cut -c1-300
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 	$(OPENROAD) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
-# The ECO stage's database carries the built tree like the stages before it.
-lappend built_stages eco
-read_stage eco
+# The fix stage's database carries the built tree like the stages before it.
+lappend built_stages fix
+read_stage fix
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports

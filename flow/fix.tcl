@@ -1,0 +1,329 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_common.tcl
+lappend built_stages eco
+read_stage eco
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# LAST FIXES ON THE ROUTED DATABASE
+#
+# The ECO stage leaves setup met; what the sign-off of run route-7 still
+# found were a few dozen slew misses at the slow corner and a dozen hold
+# misses at the fast one, all within 82 ps and 11 ps of their limits, and
+# one router marker. This stage mends them with as little new routing as it
+# can, in this order:
+#
+#  1. Slew: the driver of each net whose slew at the slow corner is over
+#     the target becomes its SLVT twin (twins share outline, pins and
+#     metal, so no wire changes); a driver that is SLVT already gets the
+#     next drive strength of its kind.
+#  2. Hold: for each endpoint under the margin at the fast corner, the
+#     launching or capturing register becomes its RVT twin where that
+#     alone lifts the endpoint over the margin, lowers the count of
+#     endpoints under it and keeps the worst setup slack over the setup
+#     margin or where it was.
+#  3. What is left of hold: one delay cell in front of each endpoint still
+#     under the margin, the shortest that clears it.
+#  4. New and resized cells are legalized with every other cell locked, and
+#     the nets whose pins changed lose their wires, with them the nets of
+#     the route stage's last router markers (reports/route_drc.rpt) and any
+#     named in FIX_REROUTE. The database goes to fix_eco.odb, and
+#     flow/fix_route.tcl routes those nets again in a session of its own.
+#
+# The margins hold back what the flow's extraction and sign-off's disagree
+# on: sign-off read the port-input hold paths about 2 ps worse than the
+# flow did in run route-7, and slews within about 14 ps.
+set slew_target 300
+set hold_margin 4
+set setup_margin 5
+set reroute [expr {[info exists ::env(FIX_REROUTE)] ? $::env(FIX_REROUTE) : {}}]
+if {[file exists $reports/route_drc.rpt]} {
+    set fh [open $reports/route_drc.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $fh]] {
+        lappend reroute $name
+    }
+    close $fh
+}
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/eco.spef
+}
+set before [summary "routed"]
+set state [snapshot]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc twin {master vt} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return ${base}_ASAP7_75t_$vt
+}
+proc slack_ps {path} {
+    return [get_property $path slack]
+}
+# an endpoint's name as a pin or, failing that, a port
+proc endpoint {name} {
+    set object [get_pins -quiet $name]
+    if {[llength $object] == 0} { set object [get_ports -quiet $name] }
+    if {[llength $object] != 1} { error "fix: no endpoint $name" }
+    return $object
+}
+proc end_slack {pin side corner} {
+    set path [lindex [find_timing_paths -to [endpoint $pin] -path_delay $side -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} { return 1e9 }
+    return [slack_ps $path]
+}
+# The endpoints under a slack, worst first, with their start points.
+proc ends_under {side corner limit} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $limit \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        lappend found [list [get_full_name [get_property $path endpoint]] [get_full_name $start] [slack_ps $path]]
+    }
+    return $found
+}
+proc worst {side corner} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} { return 1e9 }
+    return [slack_ps $path]
+}
+# Pins over the slew limit of the slow corner, read from the checker's own
+# report, since no other command lists them.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "fix: cannot read the slew line '$line'"
+        }
+    }
+    return $pins
+}
+proc driver_of {pin_name} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    return [get_full_name [get_cells -of_objects $drivers]]
+}
+# STA names carry no escapes, the database's do: go through the objects.
+proc master_of {name} {
+    return [[sta::sta_to_db_inst [get_cells $name]] getMaster]
+}
+
+# The global router's incremental mode must be open while cells and nets
+# change, as it follows each change through callbacks.
+global_route -start_incremental
+
+# 1. SLEW BY THRESHOLD SWAPS AND SIZING
+#
+# The sign-off limit is the Liberty's 320 ps; this session holds every pin
+# to the target below it.
+set_max_transition $slew_target [current_design]
+set slew_swaps {}
+for {set round 0} {$round < 2} {incr round} {
+    set swapped 0
+    foreach pin [slew_violators] {
+        set driver [driver_of $pin]
+        if {$driver eq ""} continue
+        set master [[master_of $driver] getName]
+        set fast [twin $master SL]
+        if {$fast eq $master || [[ord::get_db] findMaster $fast] eq "NULL"} continue
+        replace_cell [get_cells $driver] $fast
+        dict set slew_swaps $driver $fast
+        incr swapped
+    }
+    if {$swapped == 0} break
+}
+set slew_left [slew_violators]
+puts "fix: [dict size $slew_swaps] drivers swapped to SLVT for slew, [llength $slew_left] pins still over $slew_target ps at the slow corner"
+
+# A driver already SLVT gets the next drive strength of its kind. Design
+# repair is not used here: on the trial it buffered output ports that
+# sign-off had passed, and their nets came out longer.
+proc upsized {master_name} {
+    if {![regexp {^(.*x)(\d+)(_ASAP7_75t_(L|R|SL))$} $master_name -> head size tail]} { return "" }
+    for {set next [expr {$size + 1}]} {$next <= 4} {incr next} {
+        if {[[ord::get_db] findMaster $head$next$tail] ne "NULL"} { return $head$next$tail }
+    }
+    return ""
+}
+set upsizes {}
+for {set round 0} {$round < 2} {incr round} {
+    foreach pin [slew_violators] {
+        set driver [driver_of $pin]
+        if {$driver eq ""} continue
+        set bigger [upsized [[master_of $driver] getName]]
+        if {$bigger eq ""} continue
+        replace_cell [get_cells $driver] $bigger
+        dict set upsizes $driver $bigger
+    }
+}
+puts "fix: [dict size $upsizes] drivers upsized: [join [dict values $upsizes] {, }]"
+set slew_final [slew_violators]
+puts "fix: [llength $slew_final] pins still over $slew_target ps at the slow corner: [join $slew_final {, }]"
+
+# 2. HOLD BY THRESHOLD SWAPS
+#
+# A swap is kept only if the endpoint then clears the margin, no other
+# endpoint falls under the hold margin at either corner, and the worst
+# setup slack stays over the setup margin or where it was.
+proc hold_count {margin} {
+    return [expr {[llength [ends_under min fast $margin]] + [llength [ends_under min slow $margin]]}]
+}
+set hold_swaps {}
+foreach end [ends_under min fast $hold_margin] {
+    puts [format "fix: under the hold margin at the fast corner: %s from %s, %.1f ps" {*}$end]
+}
+set setup_floor [expr {min($setup_margin, [worst max slow])}]
+foreach end [ends_under min fast $hold_margin] {
+    lassign $end end_pin start_pin
+    if {[end_slack $end_pin min fast] >= $hold_margin} continue
+    set candidates {}
+    foreach pin [list $start_pin $end_pin] {
+        if {[llength [get_pins -quiet $pin]] == 0} continue
+        set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        if {[dict exists $slew_swaps $cell] || [dict exists $upsizes $cell] || [dict exists $hold_swaps $cell]} continue
+        if {![[master_of $cell] isSequential]} continue
+        lappend candidates $cell
+    }
+    set count [hold_count $hold_margin]
+    foreach cell $candidates {
+        set master [[master_of $cell] getName]
+        set slow [twin $master R]
+        if {$slow eq $master} continue
+        replace_cell [get_cells $cell] $slow
+        if {[end_slack $end_pin min fast] >= $hold_margin && [worst max slow] >= $setup_floor
+            && [hold_count $hold_margin] < $count} {
+            dict set hold_swaps $cell $slow
+            break
+        }
+        replace_cell [get_cells $cell] $master
+    }
+}
+puts "fix: [dict size $hold_swaps] registers swapped to RVT for hold: [join [dict keys $hold_swaps] {, }]"
+
+# 3. DELAY CELLS FOR WHAT IS LEFT OF HOLD
+
+set delay_cells {}
+set port_ends {}
+foreach end [ends_under min fast $hold_margin] {
+    lassign $end end_pin
+    set pin [get_pins -quiet $end_pin]
+    if {[llength $pin] == 0} {
+        # an output port, which a delay cell in front of a pin cannot serve
+        lappend port_ends $end_pin
+        continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name fix_hold \
+                    -net_name fix_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    # the shortest delay that clears the margin without costing setup
+    foreach master {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+        replace_cell $buffer $master
+        if {[end_slack $end_pin min fast] >= $hold_margin && [end_slack $end_pin min slow] >= $hold_margin
+            && [end_slack $end_pin max slow] >= $setup_margin} break
+    }
+    puts [format "fix: %s before %s: %s, hold %.1f ps at the fast corner, setup %.1f ps" [get_full_name $buffer] $end_pin \
+              [get_property $buffer ref_name] [end_slack $end_pin min fast] [end_slack $end_pin max slow]]
+    lappend delay_cells [get_full_name $buffer]
+}
+if {[llength $port_ends] > 0} {
+    puts "fix: output ports under the hold margin, left as they are: [join $port_ends {, }]"
+}
+puts "fix: [llength $delay_cells] delay cells"
+
+# 4. PLACEMENT AND ROUTING OF WHAT CHANGED
+#
+# Only new and resized cells may move; they keep one free site to each
+# side, so that no old pin loses its way in.
+proc footprint {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [list [$master getWidth] [$master getHeight]]
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_insts $name]} {
+        lappend new_insts $inst
+    } elseif {[$inst getPlacementStatus] in {FIRM COVER}} {
+        continue
+    } elseif {[footprint [[$inst getMaster] getName]] eq [footprint [lindex [dict get $old_insts $name] 1]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend new_insts $inst
+    }
+}
+puts "fix: [llength $new_insts] cells to place"
+if {[llength $new_insts] > 0} {
+    set_placement_padding -instances [get_cells [lmap inst $new_insts {string map {\\ {}} [$inst getName]}]] -left 1 -right 1
+    detailed_placement
+}
+dict for {name was} $old_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus [lindex $was 0]
+    }
+}
+check_placement -verbose
+
+# Nets whose pins changed, and the nets of each cell that moved or changed
+# its outline, lose their wires.
+set changed [dict create]
+set now [snapshot]
+dict for {name pins} [dict get $now net] {
+    if {![dict exists $state net $name] || [lindex [dict get $state net $name] 0] ne [lindex $pins 0]} {
+        dict set changed $name 1
+    }
+}
+dict for {name was} $old_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set moved [expr {[$inst getLocation] ne [lrange $was 2 3]}]
+    set reshaped [expr {[footprint [[$inst getMaster] getName]] ne [footprint [lindex $was 1]]}]
+    if {$moved || $reshaped} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+}
+# The database's names escape the brackets of bus bits.
+foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {} [ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "fix: no net $name to route again"
+    }
+    # the supply grid is not the router's to move
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] 1
+}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "fix: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# written before any extraction, which drops the router's patches
+write_db $flow_dir/fix_eco.odb
+set out [open $reports/fix_eco.txt w]
+puts $out [join [concat $before \
+    [list "[dict size $slew_swaps] SLVT swaps for slew, [dict size $hold_swaps] RVT swaps for hold, [dict size $upsizes] drivers upsized, [llength $delay_cells] delay cells, [llength $new_insts] cells placed, [dict size $changed] nets to route again"]] "\n"]
+close $out
