@@ -19,7 +19,7 @@ file mkdir $reports
 #     the target becomes its SLVT twin (twins share outline, pins and
 #     metal, so no wire changes); a driver that is SLVT already gets the
 #     next drive strength of its kind.
-#  2. Hold: for each endpoint under the margin at the fast corner, the
+#  2. Hold: for each endpoint under the margin at either corner, the
 #     launching or capturing register becomes its RVT twin where that
 #     alone lifts the endpoint over the margin, lowers the count of
 #     endpoints under it and keeps the worst setup slack over the setup
@@ -180,14 +180,29 @@ puts "fix: [llength $slew_final] pins still over $slew_target ps at the slow cor
 proc hold_count {margin} {
     return [expr {[llength [ends_under min fast $margin]] + [llength [ends_under min slow $margin]]}]
 }
+# endpoints under the margin at either corner, once each, worst first
+proc hold_ends {margin} {
+    set ends [lsort -real -index 2 [concat [ends_under min fast $margin] [ends_under min slow $margin]]]
+    set seen {}
+    set found {}
+    foreach end $ends {
+        if {[dict exists $seen [lindex $end 0]]} continue
+        dict set seen [lindex $end 0] 1
+        lappend found $end
+    }
+    return $found
+}
+proc hold_slack {pin} {
+    return [expr {min([end_slack $pin min fast], [end_slack $pin min slow])}]
+}
 set hold_swaps {}
-foreach end [ends_under min fast $hold_margin] {
-    puts [format "fix: under the hold margin at the fast corner: %s from %s, %.1f ps" {*}$end]
+foreach end [hold_ends $hold_margin] {
+    puts [format "fix: under the hold margin: %s from %s, %.1f ps" {*}$end]
 }
 set setup_floor [expr {min($setup_margin, [worst max slow])}]
-foreach end [ends_under min fast $hold_margin] {
+foreach end [hold_ends $hold_margin] {
     lassign $end end_pin start_pin
-    if {[end_slack $end_pin min fast] >= $hold_margin} continue
+    if {[hold_slack $end_pin] >= $hold_margin} continue
     set candidates {}
     foreach pin [list $start_pin $end_pin] {
         if {[llength [get_pins -quiet $pin]] == 0} continue
@@ -202,7 +217,7 @@ foreach end [ends_under min fast $hold_margin] {
         set slow [twin $master R]
         if {$slow eq $master} continue
         replace_cell [get_cells $cell] $slow
-        if {[end_slack $end_pin min fast] >= $hold_margin && [worst max slow] >= $setup_floor
+        if {[hold_slack $end_pin] >= $hold_margin && [worst max slow] >= $setup_floor
             && [hold_count $hold_margin] < $count} {
             dict set hold_swaps $cell $slow
             break
@@ -216,7 +231,7 @@ puts "fix: [dict size $hold_swaps] registers swapped to RVT for hold: [join [dic
 
 set delay_cells {}
 set port_ends {}
-foreach end [ends_under min fast $hold_margin] {
+foreach end [hold_ends $hold_margin] {
     lassign $end end_pin
     set pin [get_pins -quiet $end_pin]
     if {[llength $pin] == 0} {
@@ -230,11 +245,11 @@ foreach end [ends_under min fast $hold_margin] {
     # the shortest delay that clears the margin without costing setup
     foreach master {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
         replace_cell $buffer $master
-        if {[end_slack $end_pin min fast] >= $hold_margin && [end_slack $end_pin min slow] >= $hold_margin
-            && [end_slack $end_pin max slow] >= $setup_margin} break
+        if {[hold_slack $end_pin] >= $hold_margin && [end_slack $end_pin max slow] >= $setup_margin} break
     }
-    puts [format "fix: %s before %s: %s, hold %.1f ps at the fast corner, setup %.1f ps" [get_full_name $buffer] $end_pin \
-              [get_property $buffer ref_name] [end_slack $end_pin min fast] [end_slack $end_pin max slow]]
+    puts [format "fix: %s before %s: %s, hold %.1f ps at the fast corner and %.1f at the slow one, setup %.1f ps" \
+              [get_full_name $buffer] $end_pin [get_property $buffer ref_name] [end_slack $end_pin min fast] \
+              [end_slack $end_pin min slow] [end_slack $end_pin max slow]]
     lappend delay_cells [get_full_name $buffer]
 }
 if {[llength $port_ends] > 0} {
