@@ -240,7 +240,8 @@ routing.
 Ideas judged and dropped
 ------------------------
 
-Hold ECO on the routed database (``flow/eco_hold.tcl``, not wired into
+Hold ECO on the routed database (``flow/eco_hold.tcl``, removed at
+commit 58681a2 and still in commit fd603ef; not wired into
 the flow). Run once by hand on a copy of route-4's ECO database at 4
 threads, while this run routed: clock leaf buffers over 62 ps at SS made
 one size stronger (7 buffers), then ``repair_timing -hold -hold_margin 5``

@@ -213,7 +213,10 @@ first pass with DRT-1231 on ``g_collector[1]...g_slice[13].value[9]/SE``,
 a pin of ``scan_en_tree_0_922_out``, which the ECO had not touched; with
 that net's wires taken off as well, it stopped again on
 ``u_write_path.g_slice[11].wb_value[4]/D``. The trial ended there, with no
-result on timing; it is not in the flow.
+result on timing; it is not in the flow. (The trial scripts
+``flow/eco_hold.tcl`` and ``flow/eco_fix.tcl`` were removed at commit
+58681a2, when the fix stage, ``flow/fix.tcl`` and ``flow/fix_route.tcl``,
+took their place; commit fd603ef still holds them.)
 
 A third try, with a loop that takes off the wires of the net on each pin
 that the router reports with DRT-1231 and routes again (one more net,

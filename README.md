@@ -202,7 +202,7 @@ and the floorplan check.
 
 rebuilds every stage from an empty `build/` to GDS (synthesis, floorplan,
 scan, pins, grid, placement, clock tree, hold repair, global and detailed
-route, the threshold-swap ECO, fill, GDS), runs the project's own checks (scan shift, Vt mix,
+route, the threshold-swap ECO, the fix stage, fill, GDS), runs the project's own checks (scan shift, Vt mix,
 utilization, pin edges, GDS layers and kit origin, floorplan, four-state
 reset, grid share, bench figures) and `signoff run signoff/poyang_rf.toml`
 in both modes at the three corners of the limits (SS, TT, FF), and fails when an own check fails without a
@@ -215,5 +215,24 @@ hour 42 minutes of them in detailed route.
 
 Other targets: `make model` (reference-model figures for one, two and three
 collectors), `make one-collector`, and each stage by name (`make synth`,
-`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `final`, `gds`),
-`make congestion` (the global route's congestion map) and `make views`.
+`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `fix`, `final`,
+`gds`), `make congestion` (the global route's congestion map) and `make views`.
+
+## Flow after detailed route
+
+- `eco` (`flow/eco.tcl`): threshold swaps for setup on the extracted wires
+  of the routed design; no cell moves and no wire changes.
+- `fix` (`flow/fix.tcl`, then `flow/fix_route.tcl` in a session of its
+  own): the last slew, hold and router-marker repairs on the routed
+  database. Drivers of pins over a 300 ps slew target at SS become their
+  SLVT twins, and drivers that are SLVT already get the next drive
+  strength; registers at hold endpoints under a 4 ps margin (FF or SS)
+  become their RVT twins where that alone clears the margin and keeps
+  setup; one delay cell goes in front of each endpoint still under the
+  margin. New and resized cells are legalized with every other cell
+  locked, and only the nets whose pins changed, with the nets of the route
+  stage's last markers, are routed again. When the router stops with
+  DRT-1231 (a pin without an access point), the pin's net loses its wires
+  too and the routing session runs again, at most five times.
+- `final` (`flow/final.tcl`): fill, the final database and its
+  extraction; `gds` streams it with the seven-layer stack.
