@@ -3,7 +3,7 @@ Run route-8: first clean-checkout run through the fix stage
 
 ``make signoff`` at 8 threads on a fresh clone of commit 656182f, with an
 empty ``build/`` folder of its own: every stage from synthesis on ran
-(08:53 to GDS at 12:20, then the own checks and the sign-off). The RTL is
+(08:53 to GDS at 12:20, then the own checks and the sign-off until 13:10). The RTL is
 that of run ``route-2``; the scripts differ from run ``route-7``'s by the
 fix stage (``flow/fix.tcl`` and ``flow/fix_route.tcl``, commits 58681a2
 and 656182f) between the ECO stage and the final one.
@@ -156,3 +156,76 @@ Own checks on the final database and GDS, all passed:
 and ``gds_layers`` passed (no shape above M7 on the 38 layers of the
 GDS). ``route-8-layout.png`` is the routed design, streamed from the GDS
 (``flow/layout_picture.py``).
+
+Sign-off
+--------
+
+The sign-off command's own lines for each check that did not pass
+(``make signoff``, with route-7's open items in force; the bracketed
+pending text cut here):
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 509 s
+           fail pending/slew/*: nothing fails under the pending row poyang_rf:electrical:slew/*: remove the row
+   FAIL  slack        39 of 40 items passed, 510 s
+           fail pending/hold/*: nothing fails under the pending row poyang_rf:slack:hold/*: remove the row
+   FAIL  clocks       15 of 16 items passed, 2122 s
+           fail port_skew/func/SS/clk: 0.051974 ns (at most 0.05), u_write_path.g_slice[4].lr_value[29]$_DFF_P_/CLK at 0.4089, mean 0.4609; 1 of 3430 port registers over
+   OPEN  routing      5 of 6 items passed, 2425 s
+           fail rules/Metal_Spacing/M6: 1 in build/signoff/poyang_rf/routing/violations.txt: net13817 and obstruction: ... at 101.769 157.264 um [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL poyang_rf (not signed off): 24 passed; failed: slack, clocks, electrical; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the run's clone, which has no locked
+limits beside it; run from the project's working copy, ``signoff run
+signoff/poyang_rf.toml --only lock`` passed (2 of 2 items) on the same
+``signoff/lock``.
+
+Passed with figures (the sign-off's items, ``func`` mode; ``shift`` has
+the same hold and looser setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - setup (register inputs)
+     - +4.1 ps (``lr_valid`` to ``u_write_path.lr_write_ptr``)
+     - +138.2 ps
+     - +188.4 ps
+   * - output setup
+     - +2.3 ps (to ``scan_out[4]``)
+     - +109.5 ps
+     - +167.0 ps
+   * - recovery
+     - +5.7 ps (``presetn`` to ``u_apb_reset.stage1``)
+     - +116.9 ps
+     - +179.3 ps
+   * - hold
+     - +2.2 ps (macro ``rd_out[241]`` to a collector value flop)
+     - +7.8 ps (``scan_in[11]``)
+     - +1.2 ps (``iss_op[16]`` to ``u_issue.slot_0[74]``)
+   * - max slew (limit 320 ps)
+     - 300.9 ps (``_28287_/A``)
+     - 262.5 ps
+     - 262.6 ps
+   * - port skew, ``clk`` (limit 50 ps)
+     - 52.0 ps (fails)
+     - 42.3 ps
+     - 36.4 ps
+
+Clock-pin slew 29.5 ps at TT (limit 60); clock skew 92.7 ps; static IR
+drop 2.88% (VDD, 20.2 mV) and 2.79% (VSS); power 131.5 mW at TT (macros
+95.1 mW); cell area 8,972.7 um2 and 1,187,701 um of wire, both within 2%
+of route-7's record (``runs/signoff.csv`` unchanged); DRC clean on the
+200 of 1,000 windows that the deck ran on (151,661 markers in the 15
+rules that stock blocks break too, not judged); LVS clean (connectivity).
+
+The fix stage closed both of route-7's timing misses (56 slew pins at SS
+and hold at FF), so their pending rows had nothing left under them. The
+one port register over the skew limit lies behind the lane-result clock
+gate of write-path slice 4 (``u_write_path.g_slice[4].u_gate_lr``), a
+gated branch; route-7, with the same tree, read 49.7 ps.

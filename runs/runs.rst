@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``, ``route-4`` and ``route-7``.
-Hold is at the fast corner (``route-2``, ``route-4`` and ``route-7``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4``, ``route-7`` and ``route-8``.
+Hold is at the fast corner (``route-2``, ``route-4``, ``route-7`` and ``route-8``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -112,3 +112,13 @@ deck's count.
      - 1 (router, after thirteen passes), 0 (deck)
      - 8,971 (sign-off)
      - route-7.rst
+   * - ``route-8``
+     - 656182f (clean clone, empty build folder)
+     - GDS and a whole sign-off verdict (SIGNOFF FAIL: port skew and two stale open-item rows)
+     - +2.3 (output setup; register inputs +4.1)
+     - 0
+     - +1.2
+     - 0
+     - 1 (router, after the fix stage's twelve passes), 0 (deck)
+     - 8,973 (sign-off)
+     - route-8.rst
