@@ -229,3 +229,59 @@ and hold at FF), so their pending rows had nothing left under them. The
 one port register over the skew limit lies behind the lane-result clock
 gate of write-path slice 4 (``u_write_path.g_slice[4].u_gate_lr``), a
 gated branch; route-7, with the same tree, read 49.7 ps.
+
+Probe: a slower clock buffer over the early port registers
+----------------------------------------------------------
+
+A probe in the flow's own timing (``final.odb`` and ``final.spef``, both
+corners loaded, nothing written), not a sign-off run: the leaf net
+``clknet_2_0__leaf_u_write_path.g_slice[4].lr_clk`` drives ten
+lane-result registers of write-path slice 4, whose clock arrivals at the
+slow corner lie within 1 ps of each other. With the two BUFx24 of that
+branch (``clkbuf_0_...`` and ``clkbuf_2_0__f_...``) swapped from LVT to
+RVT, all ten arrive 16.7 ps later. The flow reads those arrivals 31 ps
+later than the sign-off does (440.3 against 408.9 ps for
+``lr_value[29]``), so only the shift is taken from it. What such a swap
+does to hold at the ports' inputs and to setup out of these registers was
+not measured.
+
+Trial: a keep-out strip along the notch's edge
+----------------------------------------------
+
+On route-8's fix database (``fix.odb``), in a session of its own at 6
+threads beside the second sign-off run, outside the flow: an M6
+obstruction 0.2 um wide along the notch's edge (x 101.6 to 101.8 um, y
+147.0 to 246.7 um), the wires of ``net13817`` taken off, ``detailed_route
+-droute_end_iter 12``, and the strip removed again before the database
+was written. The router reported 10, 10, 10, 7, 7, 4, 4, 4, 2 and 0
+markers (its first count includes M6 wires of other nets that the strip
+covered; they were moved off it), in 25 minutes with pin access, and the
+wire length stayed at 1,187,701 um. The result was neither extracted nor
+signed off. It points at the fix for the flow: the same strip in the fix
+stage, taken off after its routing.
+
+Second sign-off run
+-------------------
+
+With the open items renewed (commit 007feb7: the slew and hold rows
+dropped, the routing row renewed, a port-skew row added), a second ``make
+signoff`` in the same folder found every stage up to date by its content
+stamps, ran the own checks again (all passed) and the sign-off, which
+ended:
+
+::
+
+   OPEN  routing      5 of 6 items passed, 2075 s
+   OPEN  clocks       15 of 16 items passed, 2222 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN poyang_rf (not signed off): 26 passed; open: routing, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and the two own checks that follow it passed:
+
+::
+
+   grid_share: PASS M6 24.0% and M7 12.7% of the core, M6 24.0% and M7 12.6% of the macro field, static IR drop 2.883000000000001% (each below 50%)
+   bench_figures: PASS dispatch 92%, load return 93%, latency 5 cycles, read from build/signoff/poyang_rf/report.json; signoff's goals check: pass
+
+The record check passed against route-7's record, so ``runs/signoff.csv``
+was not written again.

@@ -114,7 +114,7 @@ deck's count.
      - route-7.rst
    * - ``route-8``
      - 656182f (clean clone, empty build folder)
-     - GDS and a whole sign-off verdict (SIGNOFF FAIL: port skew and two stale open-item rows)
+     - GDS and a whole sign-off verdict (SIGNOFF FAIL: port skew and two stale open-item rows; SIGNOFF OPEN with the rows renewed: routing, clocks)
      - +2.3 (output setup; register inputs +4.1)
      - 0
      - +1.2

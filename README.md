@@ -25,11 +25,16 @@ of the limits, ended **SIGNOFF FAIL**: 24 checks passed; failed were port
 skew at SS (52.0 ps against 50) and two open-item rows that had nothing
 left under them (slew and hold, which the fix stage closed); routing stood
 open on its pending row (one router marker). `signoff/pending` now holds
-route-8's figures. The lock check was not applicable in the clone,
+route-8's figures, and a second `make signoff` in the same folder, on
+commit 007feb7 (the new open items; every stage up to date by its content
+stamps, so only the own checks and the sign-off ran), ended **SIGNOFF
+OPEN** (26 checks passed; open: routing, clocks); later commits change
+only the rows' cause text. The lock check was not applicable in the clone,
 which has no locked limits beside it; from the working copy, `signoff run
 signoff/poyang_rf.toml --only lock` passed. All the project's own checks passed on route-8 (the
 four-state reset, floorplan, scan shift, Vt mix, utilization, pin sides
-and GDS layers). Continuous integration (`.ci/run`, with an empty HOME)
+and GDS layers; grid share and bench figures after the second
+sign-off run). Continuous integration (`.ci/run`, with an empty HOME)
 passed on commit abe6060 in a clean clone (exit 0, about 35 minutes);
 later commits change documents and `signoff/pending` only.
 
@@ -74,13 +79,14 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 | LVS (connectivity) | clean | clean | sign-off, run `route-8` |
 | detailed-router markers | 0 | 1 after the fix stage (30 after the route stage's 13 passes) | sign-off, run `route-8` |
 | max slew | 320 ps | 300.9 ps at SS, 262.6 at TT and FF | sign-off, run `route-8` |
-| dispatch rate on the sustained workload | at least 90% | 92% (model 92%) | sign-off bench figures, run `route-8` |
-| load-return rate on the sustained workload | at least 90% | 93% (model 93%) | sign-off bench figures, run `route-8` |
+| dispatch rate on the sustained workload | at least 90% | 92% | sign-off bench figures, run `route-8` |
+| load-return rate on the sustained workload | at least 90% | 93% | sign-off bench figures, run `route-8` |
 | latency, issue to lanes | at most 5 cycles | 5 | sign-off bench figures, run `route-8` |
 | line and branch coverage | at least 90% | 100% and 100% | sign-off, run `route-8` |
 | mutants | pass | pass (control survivor 97, below) | sign-off, run `route-8` |
 | SLVT share of cells | at most 28% | 10.2% of 54,468 cells | own check, run `route-8` |
 | utilization at the floorplan, over the L | about 46% | 46.4%; 50.7% final with taps | own check, run `route-8` |
+| grid share of M6 and M7 tracks | (statement) | M6 24.0%, M7 12.7% of the core | own check, run `route-8` |
 | clock insertion delay at FF | (report) | mean 285 ps, 43 to 313 ps over 9,134 clock pins | clock tree stage, run `route-8` |
 | clock skew | (report) | 92.7 ps | sign-off, run `route-8` |
 | macro clock lead at FF | at least 60 ps | 70 ps | tree stage, run `route-8` |
@@ -101,11 +107,16 @@ again.
 Still without a fix:
 
 - the router marker at the notch's edge on `net13817`, left by route-7's
-  router and again by route-8's route and fix stages: keep the router's M6
-  wires off the notch's edge (a routing blockage a spacing wide along it),
-  or move the input buffer that drives the net away from it;
+  router and again by route-8's route and fix stages. A trial outside the
+  flow on route-8's fix database, with a temporary M6 keep-out strip 0.2
+  um wide along the notch's edge while the net was routed again, ended
+  with 0 router markers (not signed off); the fix stage does not draw that
+  strip yet;
 - port skew at SS on one gated branch (52.0 ps): no stage after the clock
-  tree judges port skew, and route-7 had it at 49.7 ps;
+  tree judges port skew, and route-7 had it at 49.7 ps. A probe in the
+  flow's timing found that the branch's two BUFx24 in RVT in place of LVT
+  bring its ten registers' clock 16.7 ps later; its effect on hold and
+  setup was not measured;
 - the margins are thin: setup +2.3 ps and hold +1.2 ps at sign-off, and
   the flow's own extraction reads setup about 8 ps worse than the
   sign-off's (-8.5 ps after the fix stage).
