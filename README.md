@@ -77,7 +77,7 @@ crossbar select register for each lane slice (commit 9428ef7), which run
 | static IR drop per rail | at most 3% | 2.88% (20.2 mV, VDD) | sign-off, run `route-8` |
 | DRC | clean | 0 markers (deck, 200 of 1,000 windows) | sign-off, run `route-8` |
 | LVS (connectivity) | clean | clean | sign-off, run `route-8` |
-| detailed-router markers | 0 | 1 after the fix stage (30 after the route stage's 13 passes) | sign-off, run `route-8` |
+| detailed-router markers | 0 | 1 after the fix stage (30 after the route stage's 13 passes) | sign-off and flow, run `route-8` |
 | max slew | 320 ps | 300.9 ps at SS, 262.6 at TT and FF | sign-off, run `route-8` |
 | dispatch rate on the sustained workload | at least 90% | 92% | sign-off bench figures, run `route-8` |
 | load-return rate on the sustained workload | at least 90% | 93% | sign-off bench figures, run `route-8` |
