@@ -35,8 +35,9 @@ signoff/poyang_rf.toml --only lock` passed. All the project's own checks passed 
 four-state reset, floorplan, scan shift, Vt mix, utilization, pin sides
 and GDS layers; grid share and bench figures after the second
 sign-off run). Continuous integration (`.ci/run`, with an empty HOME)
-passed on commit abe6060 in a clean clone (exit 0, about 35 minutes);
-later commits change documents and `signoff/pending` only.
+passed on commit abe6060 and again on commit b2fc429, each in a clean
+clone (exit 0, about 35 and 44 minutes); later commits change documents
+only.
 
 Closed: the function checks (design, bench, coverage 100% of lines and
 branches, mutants, gate-level simulation, equivalence, crossings, RTL),
