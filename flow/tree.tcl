@@ -207,10 +207,16 @@ puts "tree: $far_nets far branches, $far_buffers repeaters added"
 
 # The macros of a pair face each other across their channel, where both
 # clock pins lie. Each channel gets one BUFx12f for its four macros, and a
-# BUFx12f repeater at each channel carries the clock along the field from
-# the clock port, so the macro clock skips the register tree. The register
-# tree then gets BUFx24 stages after the port until every macro leads the
-# bank request registers by at least 60 ps at the fast corner.
+# BUFx12f repeater at each channel but the last carries the clock along the
+# field from the clock port, so the macro clock skips the register tree.
+# The register tree then gets BUFx24 stages after the port until every
+# macro leads the bank request registers by at least 60 ps at the fast
+# corner. The last column's repeater would drive only its column buffer:
+# without it the last column arrives 10 ps earlier at the fast corner, and
+# on route-9's placement two stages gave a lead of 69 ps where route-9's
+# tree needed three (59 ps after two). Each stage adds about 26 ps at the
+# slow corner to every register's clock, and the core reset's budget
+# counts from that clock (constraints/func.sdc).
 
 # Names from the database escape their brackets, names from the timer
 # don't, so both forms are tried.
@@ -292,7 +298,9 @@ foreach column $columns {
     lassign $column column_x members
     set x [centre $members x]
     set y [centre $members y]
-    set feed [add_buffer "macro_clock_spine_$index" $buffer_master [expr {$x + 2 * $dbu}] $y $feed]
+    if {$index < [llength $columns] - 1} {
+        set feed [add_buffer "macro_clock_spine_$index" $buffer_master [expr {$x + 2 * $dbu}] $y $feed]
+    }
     set net [add_buffer "macro_clock_$index" $buffer_master [expr {$x - 2 * $dbu}] $y $feed]
     foreach iterm $members {
         $iterm connect $net
