@@ -87,6 +87,13 @@ Clocks and resets
      - 10 ns, asynchronous
      - ``rf_csr`` and the ``pclk`` side of ``rf_cdc``
 
+``presetn`` is the reset of the ``pclk`` domain, and its synchronizer runs
+on ``pclk``, so it is timed against ``pclk`` like the APB ports, with half
+of the ``pclk`` period outside and a bound of one ``pclk`` period, as the
+shift mode timed it already. Up to route-9 it was timed against ``clk``
+with the core reset's 500 ps and 1000 ps, which a 100 MHz domain's reset
+does not need, and it missed by 15.6 ps at SS.
+
 The only crossings are the request, the acknowledge and the core-open level
 through two-flop synchronizers, and the address, data and read data that
 they qualify. Each reset is asserted asynchronously into the first two flops
@@ -134,13 +141,27 @@ at SS on the stage's estimate, against -46 to +46, and -49 to +37 ps on
 global-route parasitics, against -53 to +73.
 
 The macros hang on a spine of their own that starts at the clock port. Each
-channel has one BUFx12f for the four clock pins in it and one BUFx12f that
-carries the clock on to the next channel. The spine reaches the near
-channels first, so those are held back by further BUFx12f stages until the
-four columns lie within 20 ps. The register tree's input then moves behind
-BUFx24 stages at the port until every macro leads the bank request
-registers by at least 60 ps at the fast corner. The tree stage prints each
-step, and fails if the lead is not reached.
+channel has one BUFx12f for the four clock pins in it and, but for the
+last, one BUFx12f that carries the clock on to the next channel. The spine
+reaches the near channels first, so those are held back by further BUFx12f
+stages until the four columns lie within 20 ps. The register tree's input
+then moves behind BUFx24 stages at the port until every macro leads the
+bank request registers by at least 60 ps at the fast corner. The tree stage
+prints each step, and fails if the lead is not reached.
+
+Each of those stages delays every register's clock by about 26 ps at SS
+(13 ps at FF), and the core reset's budget counts from the register clock:
+``rst_n`` has 500 ps outside, counted from the clock arrival of the
+reference register, and a bound of 1000 ps that ignores the synchronizer's
+own clock, so its recovery slack at SS is 1000 ps less the input delay,
+the reference register's late clock arrival and the 19 ps from the pin.
+Run route-9 needed three stages (59 ps of lead after two), its reference
+register's clock came 516.2 ps late at SS, and the recovery missed by
+14.1 ps. Up to route-9 the last channel also had a spine repeater, which
+drove only its column buffer. Without it, on route-9's placement, the last
+column arrives 10 ps earlier at the fast corner (189 ps against 199 before
+any stage), two stages give a lead of 69 ps, and the mean register clock
+arrival at SS on the tree stage's estimate falls from 522.0 to 497.5 ps.
 
 Macros clocked early launch early into the collectors too. A macro that
 led by 190 ps had made about 2,200 collector inputs need hold buffers, and
