@@ -297,9 +297,13 @@ own-checks: $(FLOW_DIR)/final.gds
 	mkdir -p build/checks
 	$(call run_checks,$(OWN_CHECKS))
 
+# The release run gives the sign-off its release bars and renews the
+# record of figures: make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 signoff: own-checks $(FLOW_DIR)/congestion.png
 	$(MAKE) views
-	$(SIGNOFF) --out build/signoff/poyang_rf; echo $$? > build/signoff/status
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/poyang_rf; echo $$? > build/signoff/status
 	$(call run_checks,$(OWN_AFTER))
 	@status=$$(cat build/signoff/status); while read result check; do \
 		listed=$$(grep -c "^$$check[[:space:]]" signoff/pending 2>/dev/null); \
