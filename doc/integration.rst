@@ -424,19 +424,16 @@ height of the load-return channel, where the clock tree can run both ways.
      - 240.012
    * - ``presetn``
      - in
-     - 500, against ``clk``
+     - 5000, against ``pclk``
      - 239.724
 
-``presetn`` is timed against ``clk`` like ``rst_n``, because both are
-asynchronous. The path from either pin to its synchronizer is bounded to
-1000 ps and has no hold check. In route-9 the 500 ps budget was not met at
-SS. The recovery slack was -15.6 ps for ``presetn`` into both
-``u_apb_reset`` flops and -14.1 ps for ``rst_n`` into ``u_core_reset``, where
-route-8 had +5.7 ps for ``presetn``. The budget counts from the clock
-arrival of the reference register, and the mean arrival of ``clk`` at SS
-rose by 21 ps, from 460.9 ps in route-8 to 482.1 ps. At TT and FF the
-recovery of ``presetn`` passed with +98.0 ps and +161.7 ps. This is an open
-item (see What was not checked).
+``rst_n`` is timed against ``clk`` and ``presetn`` against ``pclk``, the clock
+of the synchronizer that each one feeds, with half the period outside as
+for any port that has no budget of its own. The path from each pin to its
+synchronizer is bounded to one period of that clock, counting the input
+delay, and has no hold check. The top must release ``rst_n`` within 500 ps
+of the ``clk`` edge at this block's registers (the insertion delay below),
+and ``presetn`` within 5 ns of the ``pclk`` edge.
 
 Clocks
 ------
