@@ -71,11 +71,10 @@ set_input_delay {*}$apb -max 5000 $pclk_scan_in
 set_output_delay {*}$apb -min 0 $pclk_scan_out
 set_output_delay {*}$apb -max 5000 $pclk_scan_out
 
-# presetn is the APB domain's reset: its synchronizer runs on pclk, so it
-# is timed against pclk like the APB ports, with half the pclk period
-# outside, as the shift mode times it too.
-set_input_delay {*}$apb -min 0 [get_ports presetn]
-set_input_delay {*}$apb -max 5000 [get_ports presetn]
+# presetn is timed against clk like rst_n, because both are asynchronous
+# and the bound below counts their input delay.
+set_input_delay {*}$core -min 0 [get_ports presetn]
+set_input_delay {*}$core -max 500 [get_ports presetn]
 
 # TEST ENABLE
 
@@ -102,9 +101,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The resets assert asynchronously at the rf_reset_sync flops, so their
-# paths are bounded like a crossing and have no hold check. Each bound is
-# one period of the clock that its synchronizer runs on, and counts the
-# input delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# paths are bounded like a crossing and have no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
