@@ -424,16 +424,16 @@ height of the load-return channel, where the clock tree can run both ways.
      - 240.012
    * - ``presetn``
      - in
-     - 5000, against ``pclk``
+     - 500, against ``clk``
      - 239.724
 
-``rst_n`` is timed against ``clk`` and ``presetn`` against ``pclk``, the clock
-of the synchronizer that each one feeds, with half the period outside as
-for any port that has no budget of its own. The path from each pin to its
-synchronizer is bounded to one period of that clock, counting the input
-delay, and has no hold check. The top must release ``rst_n`` within 500 ps
-of the ``clk`` edge at this block's registers (the insertion delay below),
-and ``presetn`` within 5 ns of the ``pclk`` edge.
+Both resets are timed against ``clk``, with half the period outside as for
+any port that has no budget of its own, and the path from each pin to its
+synchronizer is bounded to 1000 ps, counting the input delay, with no hold
+check. The top must release each reset within 500 ps of the ``clk`` edge at
+this block's registers (the insertion delay below). ``presetn`` feeds a
+synchronizer on ``pclk``; timed against ``pclk`` it would need a bound of
+10 ns, over the 1 ns that the specification allows.
 
 Clocks
 ------

@@ -87,12 +87,14 @@ Clocks and resets
      - 10 ns, asynchronous
      - ``rf_csr`` and the ``pclk`` side of ``rf_cdc``
 
-``presetn`` is the reset of the ``pclk`` domain, and its synchronizer runs
-on ``pclk``, so it is timed against ``pclk`` like the APB ports, with half
-of the ``pclk`` period outside and a bound of one ``pclk`` period, as the
-shift mode timed it already. Up to route-9 it was timed against ``clk``
-with the core reset's 500 ps and 1000 ps, which a 100 MHz domain's reset
-does not need, and it missed by 15.6 ps at SS.
+Both resets are timed against ``clk``, with half the period outside
+(500 ps, from the reference register's clock arrival, as for any port
+without a budget of its own) and a bound of 1000 ps to their synchronizer
+that ignores clock latency and has no hold check. ``presetn`` feeds a
+synchronizer on ``pclk``, but timed against ``pclk`` it would need half of
+the ``pclk`` period outside and a bound of 10 ns, and the specification
+allows no bound over 1 ns (the sign-off's sdc check failed such an SDC on
+a placed database).
 
 The only crossings are the request, the acknowledge and the core-open level
 through two-flop synchronizers, and the address, data and read data that
