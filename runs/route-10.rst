@@ -22,10 +22,11 @@ What it decided
   The specification allows no ``set_max_delay`` over 1 ns, so ``presetn``
   went back to ``clk`` (commit b94e9bf), and the run was stopped, since
   every stage reads the SDC.
-- Global placement, placement and the tree stage gave the same figures as
-  route-9's: the SDC change does not reach them, and at the tree stage the
-  macro columns and request registers read as in a trial of the new tree
-  script on route-9's own clock_main database, outside the flow::
+- The tree stage printed the same figures, to the tenth of a picosecond,
+  as a trial of the new tree script on route-9's own clock_main database,
+  outside the flow, so the SDC change had not moved the stages before it
+  (their logs were not kept, as the clone was removed when the run was
+  stopped)::
 
      tree: round 0: macro columns at 114 144 175 189 ps, request registers at 227 to 277 ps, lead 38 ps
      tree: round 8: macro columns at 170 165 168 182 ps, request registers at 237 to 287 ps, lead 55 ps
