@@ -174,6 +174,75 @@ puts "fix: [dict size $upsizes] drivers upsized: [join [dict values $upsizes] {,
 set slew_final [slew_violators]
 puts "fix: [llength $slew_final] pins still over $slew_target ps at the slow corner: [join $slew_final {, }]"
 
+# 1b. ASYNCHRONOUS INPUTS
+#
+# The resets' bound to their synchronizers counts the input delay from the
+# reference register's late clock arrival (constraints/func.sdc), so their
+# recovery slack at SS is 1000 ps less the input delay, that arrival (about
+# 500 ps) and some 25 ps from the pin: a few picoseconds either way. In run
+# route-11 the flow read -3.4 ps on the ECO stage's database, with a BUFx3
+# for each reset's input buffer. On that database an SLVT BUFx6f for the
+# input buffer and the RVT twin of each synchronizer flop (whose recovery
+# time at SS is 6 ps shorter than the LVT one's) gave +2.4 ps; an SLVT flop
+# gave -6.5. Each endpoint of such a bound under the setup margin tries the
+# Vt twins of its flop and the buffer sizes below for the driver of its pin,
+# and keeps each change that lifts the endpoint without lowering the worst
+# of those endpoints or the worst setup slack elsewhere.
+proc async_ends {limit} {
+    set found {}
+    foreach path [find_timing_paths -from [get_ports {rst_n presetn}] -path_delay max -corner slow \
+                      -slack_max $limit -group_path_count 100 -endpoint_path_count 1] {
+        lappend found [get_full_name [get_property $path endpoint]]
+    }
+    return $found
+}
+proc async_worst {} {
+    set path [lindex [find_timing_paths -from [get_ports {rst_n presetn}] -path_delay max -corner slow \
+                          -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} { return 1e9 }
+    return [slack_ps $path]
+}
+proc clock_worst {} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1 \
+                      -to [all_registers -data_pins]] {
+        set worst [expr {min($worst, [slack_ps $path])}]
+    }
+    return $worst
+}
+set async_changes {}
+set async_before [async_worst]
+foreach end_pin [async_ends $setup_margin] {
+    set flop [get_full_name [get_cells -of_objects [get_pins $end_pin]]]
+    set driver [driver_of $end_pin]
+    set trials {}
+    set flop_master [[master_of $flop] getName]
+    foreach vt {L R SL} { lappend trials [list $flop [twin $flop_master $vt]] }
+    if {$driver ne "" && [string match BUF* [[master_of $driver] getName]]} {
+        regexp {_ASAP7_75t_(L|R|SL)$} [[master_of $driver] getName] -> driver_vt
+        foreach size {BUFx3 BUFx4f BUFx6f BUFx12f} {
+            foreach vt [lsort -unique [list $driver_vt SL]] { lappend trials [list $driver ${size}_ASAP7_75t_$vt] }
+        }
+    }
+    foreach trial $trials {
+        lassign $trial cell master
+        set was [[master_of $cell] getName]
+        if {$master eq $was || [[ord::get_db] findMaster $master] eq "NULL"} continue
+        set end_was [end_slack $end_pin max slow]
+        set async_was [async_worst]
+        set clock_was [clock_worst]
+        replace_cell [get_cells $cell] $master
+        if {[end_slack $end_pin max slow] > $end_was + 0.05 && [async_worst] >= $async_was - 0.05
+            && [clock_worst] >= min($clock_was, $setup_margin)} {
+            dict set async_changes $cell $master
+        } else {
+            replace_cell [get_cells $cell] $was
+        }
+    }
+}
+puts [format "fix: asynchronous inputs from %.1f to %.1f ps at the slow corner: %s" $async_before [async_worst] \
+    [join [lmap {cell master} $async_changes {string cat $cell " " $master}] {, }]]
+
 # 2. HOLD BY THRESHOLD SWAPS
 #
 # A swap is kept only if the endpoint then clears the margin, no other
@@ -209,7 +278,7 @@ foreach end [hold_ends $hold_margin] {
     foreach pin [list $start_pin $end_pin] {
         if {[llength [get_pins -quiet $pin]] == 0} continue
         set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
-        if {[dict exists $slew_swaps $cell] || [dict exists $upsizes $cell] || [dict exists $hold_swaps $cell]} continue
+        if {[dict exists $slew_swaps $cell] || [dict exists $upsizes $cell] || [dict exists $hold_swaps $cell] || [dict exists $async_changes $cell]} continue
         if {![[master_of $cell] isSequential]} continue
         lappend candidates $cell
     }
