@@ -297,8 +297,10 @@ own-checks: $(FLOW_DIR)/final.gds
 	mkdir -p build/checks
 	$(call run_checks,$(OWN_CHECKS))
 
-# The release run gives the sign-off its release bars and renews the
-# record of figures: make signoff SIGNOFF_FLAGS="--release --record".
+# Flags for the sign-off from make's command line: SIGNOFF_FLAGS=--record
+# renews the record of figures (runs/signoff.csv), and a release is judged
+# in a run of its own with --release, against the committed record. The
+# sign-off takes the two in separate runs only.
 SIGNOFF_FLAGS ?=
 
 signoff: own-checks $(FLOW_DIR)/congestion.png
