@@ -96,6 +96,18 @@ the ``pclk`` period outside and a bound of 10 ns, and the specification
 allows no bound over 1 ns (the sign-off's sdc check failed such an SDC on
 a placed database).
 
+Their recovery slack at SS is therefore 1000 ps less the 500 ps, the
+reference register's late clock arrival (about 500 ps) and the 20 to 25 ps
+from the pin through its input buffer, plus the flop's recovery credit: a
+few picoseconds either way, set mostly by the clock tree (see Clock tree).
+On route-11's ECO database the flow read -3.4 ps, with BUFx3 input buffers.
+The fix stage therefore mends each reset endpoint under its setup margin
+first, by the Vt twins of the synchronizer flop and the size of the input
+buffer, keeping a change only where it lifts the endpoint without lowering
+the other reset endpoints or the worst setup slack elsewhere. There the
+RVT flop (31.5 ps of recovery credit at SS, against 23.6 for the LVT one
+and 17.5 for the SLVT one) and an SLVT BUFx6f gave +2.4 ps.
+
 The only crossings are the request, the acknowledge and the core-open level
 through two-flop synchronizers, and the address, data and read data that
 they qualify. Each reset is asserted asynchronously into the first two flops
