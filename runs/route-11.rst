@@ -146,7 +146,7 @@ with the SDC read before the parasitics), the worst collector inputs from
 the macros at -14.4 ps. Its router stopped once on a pin without an access
 point (DRT-1231, ``g_collector[0]...value[20]/SE``, net
 ``scan_en_tree_0_695_out``) and routed again with that net's wires taken
-off; its twelve passes went from 27,082 markers to 2 (03:00 to 03:30),
+off; its twelve passes went from 27,082 markers to 2,
 both M2 spacings between the obstruction of ``g_bank[3].u_bank.u_sram_hi``
 and its read-data nets ``rdata[205]`` and ``rdata[215]`` at x = 347.14 um,
 on that macro's pin edge in the east channel of the lower row.
