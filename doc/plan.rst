@@ -290,6 +290,24 @@ into the band or the notch. In runs route-7 and route-8 the last router
 marker was an M6 wire ending 61 nm from the bare notch obstruction; a band
 of this width, tried on route-8's fix database, routed that net clean.
 
+Channel markers. Since route-5 the router's last markers sit in the
+macro channels, among the abutting write-data selects (OAI22x1) and the
+read-data selects next to the macro pin edges, and the grid's M3 pieces
+between the rails and the M5 straps. In route-9 the route stage left 31 of
+its 35 markers in a box of 4 x 3 um in the east channel of the upper row,
+where the last column's spine repeater stood with its padding, and the fix
+stage, which routes the marked nets again, ended there with one marker
+against a grid piece. Taking the wires off every signal net whose
+global-route guide came within 1 um of a route-stage marker as well (951
+nets), tried on route-9's ECO database, left 31 markers after the fix
+stage's twelve passes, so the fix stage routes only the marked nets and
+the nets whose pins changed. In route-11, without that repeater, 31 of the
+route stage's 38 markers moved to the channel of the third pair column in
+the upper row, and the fix stage ended with two M2 spacings between a
+macro's obstruction and two of its read-data nets, on its pin edge in the
+east channel of the lower row. A density cap over the upper row's channels
+at global placement, as the lower row has, has not been tried.
+
 Around the field:
 
 - The datapath band, about 30 um tall along the bottom edge, holds the
