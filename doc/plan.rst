@@ -290,7 +290,7 @@ into the band or the notch. In runs route-7 and route-8 the last router
 marker was an M6 wire ending 61 nm from the bare notch obstruction; a band
 of this width, tried on route-8's fix database, routed that net clean.
 
-Channel markers. Since route-5 the router's last markers sit in the
+Channel markers. Since route-4 the router's last markers sit in the
 macro channels, among the abutting write-data selects (OAI22x1) and the
 read-data selects next to the macro pin edges, and the grid's M3 pieces
 between the rails and the M5 straps. In route-9 the route stage left 31 of
