@@ -11,17 +11,18 @@ removed, closed at 1.0 GHz, and the chip places it 80 times.
 
 The behaviour at the ports is defined in the Interface specification and the
 structure behind it in the Implementation plan. These notes give what the
-chip team needs on top of them. Figures come from run route-9 (a ``make
+chip team needs on top of them. Figures come from run route-11 (a ``make
 signoff`` from an empty build folder, recorded in the run record of
-route-9) unless another run is named. The block is not signed off (see
-What was not checked).
+route-11) unless another run is named. The block is not signed off: its
+sign-off has one open item, two router markers (see What was not
+checked).
 
 Hand-off views
 --------------
 
 ``make signoff`` builds the hand-off views into ``build/views/``. It runs
 ``make views`` after the flow and the project's own checks and before the
-sign-off, and route-9 built its views this way. To build the views from the
+sign-off, and route-11 built its views this way. To build the views from the
 sources::
 
     make signoff
@@ -57,7 +58,7 @@ those files is missing and redoes the views when one of them changes.
    * - layout
      - ``poyang_rf.gds``
      - the stream of the final database with the seven-layer stack (M1 to
-       M7), whose boundary is still the whole box in route-9 (see Notch)
+       M7), whose boundary is the L (see Notch)
 
 Each timing model is written in a session of its own because, with several
 corners loaded, the fast model takes the slow clock-to-output and hides hold
@@ -82,9 +83,8 @@ with a warning, so the chip's technology LEF needs an OVERLAP layer to see
 the L.
 
 ``make signoff`` runs the project's own check of the abstract after the
-sign-off (``make own-abstract``). In route-9 the sign-off failed and make
-stopped there, so the check was run by hand on route-9's views, and it
-passed. It found every port with the routed name, layer and rectangle,
+sign-off (``make own-abstract``). In route-11 it ran that way on route-11's
+views and passed. It found every port with the routed name, layer and rectangle,
 signal pins on M4 or M5 and supply pins on M7, each of the 56 bumps on an
 M7 pin of its net, the OVERLAP geometry covering the L, each routing layer
 obstructed over the L only and open only within 0.072 um of its pins,
@@ -455,7 +455,7 @@ Clocks
      - the APB slave and the ``pclk`` side of the crossing
 
 The insertion delay of each clock is given as the mean arrival at its
-registers. All figures below are from route-9.
+registers. All figures below are from route-11.
 
 .. list-table::
    :header-rows: 1
@@ -465,26 +465,26 @@ registers. All figures below are from route-9.
      - ``clk``, timing model
      - ``pclk``, sign-off
    * - SS
-     - 482.1 ps
-     - 453 ps
-     - 71.4 ps
+     - 464.9 ps
+     - 435 ps
+     - 71.5 ps
    * - TT
-     - 376.3 ps
-     - 359 ps
-     - 54.6 ps
+     - 364.6 ps
+     - 347 ps
+     - 54.7 ps
    * - FF
-     - 316.5 ps
-     - 306 ps
-     - 44.9 ps
+     - 307.6 ps
+     - 297 ps
+     - 45.0 ps
 
 The sign-off's mean is the one that the port budgets and the port skew
 count from. The timing-model column is the mean that each model's session
 of ``make views`` prints for its corner. On placement estimates the clock
-tree stage read 293 ps at FF (44 to 319 ps over 9,134 clock pins).
+tree stage read 280 ps at FF (44 to 305 ps over 9,134 clock pins).
 
 The clock-to-output arcs of the Liberty models hold the insertion delay. In
-route-9 the ``clk`` arcs run from 549 ps (``iss_busy[0]``) to 824 ps
-(``scan_out[6]``) at SS, 425 to 621 ps at TT and 354 to 505 ps at FF, as the
+route-11 the ``clk`` arcs run from 527 ps (``iss_busy[0]``) to 803 ps
+(``scan_out[6]``) at SS, 409 to 607 ps at TT and 341 to 498 ps at FF, as the
 model sessions print them.
 
 Because the budgets count from the mean arrival at the block's registers,
@@ -493,31 +493,31 @@ each port see the edge when the block's registers do. The ``clk`` pin is
 then a sink that needs the clock early by the insertion delay above, at
 every corner, and the same holds for ``pclk``. Around that mean the block
 holds every register on a port path of ``clk`` (3,433 registers in
-route-9, those of the functional ports and the first and last flop of each
+route-11, those of the functional ports and the first and last flop of each
 chain) within 50 ps at every corner. The clock tree stage balances these
-registers to 35 ps about the mean on its own estimate, and in route-9 it
-left them between -34.9 and +32.3 ps. The final stage read -37.8 to
-+34.4 ps at SS on its own extraction.
+registers to 35 ps about the mean on its own estimate, and in route-11 it
+left them between -35.0 and +32.2 ps. The final stage read -43.8 to
++41.3 ps at SS on its own extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - port skew, route-9 sign-off
+     - port skew, route-11 sign-off
      - widest register
    * - SS
-     - 33.9 ps
+     - 39.5 ps
      - ``u_write_path.lr_slot_data_0[222]``, early
    * - TT
-     - 27.5 ps
-     - ``u_write_path.wb_in_data[374]``, early
+     - 32.2 ps
+     - ``u_dispatch.g_slice[0].src_b[14]``, late
    * - FF
-     - 24.3 ps
-     - ``u_write_path.wb_in_data[374]``, early
+     - 29.0 ps
+     - ``u_dispatch.g_slice[0].src_a[2]``, late
 
 No register is over 50 ps at any corner. In route-8 one register was
 52.0 ps early at SS. The ``pclk`` port registers (44 of them) lie within
-1 ps of their mean at every corner.
+about 1 ps of their mean at every corner.
 
 ``pclk`` is asynchronous to ``clk``, and the top needs no relation between
 them. The block crosses between the two itself. An access to a register of
@@ -682,7 +682,7 @@ The block has full scan of both domains in 17 chains, chains 0 to 15 on
 ``clk`` and chain 16 on ``pclk``, each from ``scan_in[i]`` to
 ``scan_out[i]``. No chain may hold more than 700 flops, and the flow stops if
 one does. The eight reset synchronizer flops (four in each domain) stay out
-of the chains. In route-9 the chains hold 8,950 flops. Chains 0 to 13 take
+of the chains. In route-11 (as in route-9) the chains hold 8,950 flops. Chains 0 to 13 take
 the 8,101 ``clk`` flops below the notch, chains 14 and 15 the 766 ``clk``
 flops of the west arm above it, and chain 16 the 83 ``pclk`` flops.
 
@@ -691,7 +691,7 @@ flops of the west arm above it, and chain 16 the 83 ``pclk`` flops.
 
    * - chains
      - part of the block
-     - flops per chain, route-9
+     - flops per chain, route-11
    * - 0 to 13
      - below the notch
      - 578, 587, 599, 578, 576, 576, 576, 576, 576, 564, 579, 579, 578, 579
@@ -711,7 +711,7 @@ inverts. A chain's output is its input delayed by its length in shift cycles,
 inverted when the chain holds an odd number of inversions. The project's
 ``scan_shift`` check, run by ``make signoff``, traces each chain in the routed
 netlist, counts its flops and inversions, and shifts a random pattern through
-it in simulation. In route-9 every bit came out equal to the bit shifted in,
+it in simulation. In route-11 every bit came out equal to the bit shifted in,
 after its chain's inversions, on all 17 chains.
 
 Protocol:
@@ -753,11 +753,11 @@ box) and spans x 101.8 to 394.8 um and y 147.0 to 246.7 um. The die in our
 database is the whole box, and the notch is blocked for placement and for
 routing on every layer, so nothing of ours lies in it.
 
-In route-9 the DEF's die area and the GDS boundary are still that box,
-394.8 x 246.7 um, and only the abstract's OVERLAP geometry draws the L. The
-final stage has since been changed to write the DEF's die area as the six
-corners of the L, so that the GDS boundary is the L too. No full run has
-been made with that change yet.
+The final stage writes the DEF's die area as the six corners of the L, so
+that the GDS boundary is the L too, and the abstract's OVERLAP geometry
+draws the L. Route-11 is the first full run with that: its final stage
+printed the die area ( 0 0 ) ( 394800 0 ) ( 394800 147000 ) ( 101800
+147000 ) ( 101800 246700 ) ( 0 246700 ).
 
 The load/store unit abuts both notch edges and may draw its own shapes up to
 the boundary. To keep the spacing that the kit asks beside a wide shape
@@ -775,8 +775,9 @@ into the band or the notch.
 Route-9 is the first run with the band in its database. The floorplan stage
 drew it as 14 shapes, and the pin stage opened it at 267 pins on M4 and 256
 pins on M5. Route-8's last router marker, an M6 wire end 61 nm from the
-notch's obstruction, did not come back. The one marker left in route-9 lies
-about 39 um below the notch (see What was not checked).
+notch's obstruction, did not come back, in route-9 or in route-11. The two
+markers left in route-11 lie on a macro's pin edge in the lower macro row,
+110 um below the notch (see What was not checked).
 
 The pins on the notch edges are the load-return pins listed under Load
 return. ``lr_data[255:0]`` and the load-return control are on M4 on the
@@ -815,7 +816,7 @@ that every bump lands on an M7 strap of its own net. Over the L that gives
 
    * - figure
      - limit
-     - route-9
+     - route-11
    * - grid share of the M6 tracks, over the core
      - below 50%
      - 24.0% (24.0% over the macro field)
@@ -830,7 +831,7 @@ that every bump lands on an M7 strap of its own net. Over the L that gives
      - 2.80% (19.6 mV)
    * - power at TT
      - (report)
-     - 131.8 mW (macros 95.1 mW)
+     - 131.6 mW (macros 95.1 mW)
 
 The limit is 3% static drop per rail, with 3 mW per macro at full access.
 The sign-off computes it in the ``func`` mode on its simulated workload,
@@ -847,53 +848,21 @@ What was not checked
   early, 1.10 late) in place of real corner views. The kit has no simulation
   model of it, so the project keeps its own with the pins of the kit's LEF,
   and the macro has no layout, so its cells are empty in the GDS.
-- The sign-off of route-9 ended SIGNOFF FAIL. Of its checks, 24 passed,
-  three failed (slack, clocks and record), and routing stayed open. The
-  items behind them are listed below.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - check
-       - item
-       - route-9
-     * - slack
-       - setup at SS
-       - -19.5 ps from ``lr_valid`` into ``u_write_path.lr_slot_name_1[4]``,
-         4 of 22,306 endpoints miss
-     * - slack
-       - recovery at SS
-       - -15.6 ps from ``presetn``, -14.1 ps from ``rst_n``, all 4 endpoints
-         miss
-     * - clocks
-       - open-item row for port skew
-       - every port-skew item passes, but the row kept from route-8 had
-         nothing left under it
-     * - record
-       - recorded figures
-       - setup slack and cell area differ from the figures on record
-     * - routing (open)
-       - router markers
-       - 1, an M3 spacing between VDD and ``net15593`` at (336.4, 107.7) um
-
-  The four setup misses are load-return name registers. The fix stage put
-  a hold delay cell in front of each for its 7 ps margin. The router
-  marker lies in the macro channel of the east pair column, in the upper
-  macro row, and not at the notch.
-- Route-9 is the first full run with the keep-out band along the notch
-  edges, the chain order, the tree stage's balance of the port registers
-  to 35 ps about the mean, the fix stage's hold margin of 7 ps, the repair
-  cells moved out of the notch in the placement stage, and the mirroring
-  pass moved to the start of the next stage. The DEF's die area written as
-  the L came later and has not been through a full run (see Notch).
-- The margins are thin, and setup at SS is short. In route-9 the sign-off
-  read setup -19.5 ps on register inputs and +97.5 ps on outputs at SS,
-  and hold +9.4 ps at SS, +14.6 ps at TT and +3.6 ps at FF. The flow read
-  hold +6.8 ps at FF on its own extraction. On the worst of the four
-  ``lr_valid`` paths the fix stage read setup +8.2 ps and the sign-off
-  -19.5 ps, 27.7 ps worse, where in route-8 the sign-off had read setup
-  better than the flow. The Implementation plan (Margins) gives a probable
-  cause, which has not been measured yet.
+- The sign-off of route-11 ended SIGNOFF OPEN: 26 checks passed, and
+  routing stayed open on its row in the open items, with two router
+  markers, M2 spacings between the obstruction of macro
+  ``g_bank[3].u_bank.u_sram_hi`` and its read-data nets ``rdata[205]`` and
+  ``rdata[215]`` at x = 347.14 um, on the macro's pin edge in the lower
+  macro row. The GDS was streamed from that database, and its two places
+  break the router's M2 spacing rule; the DRC deck, on its 200 windows,
+  found no marker.
+- The margins are thin. In route-11 the sign-off read setup +10.8 ps and
+  reset recovery +6.2 ps at SS, and hold +1.4 ps at SS, +14.6 ps at TT and
+  +4.3 ps at FF. The Implementation plan (Margins) compares them with the
+  flow's own figures. Route-11 is the first full run with the flow's ECO,
+  fix and final sessions reading the SDC after their parasitics, the fix
+  stage's mending of the reset synchronizers, one register delay stage
+  fewer behind the macro spine, and the DEF's die area written as the L.
 - Route-7 and route-8 agreed on every figure up to the clock tree and then
   parted at global route. We traced this to the placement stage's
   mirroring pass. It broke ties between equal wire lengths in the order
@@ -905,14 +874,16 @@ What was not checked
   route-9's own database of the stage before, and each wrote the same DEF
   as the run. The stages before placement were not run twice in route-9
   (they had repeated on route-8's netlist), and detailed route, the ECO,
-  the fix stage and the final stage were not run twice at all.
-- DRC ran on 200 of the deck's 1,000 windows, and the 154,445 markers in 16
-  rules that stock blocks break too are not judged (route-9). LVS checks
+  the fix stage and the final stage were not run twice at all. Route-11's
+  stages were not run twice; its tree stage printed the same figures as
+  route-10's and as a trial of the same script on route-9's database.
+- DRC ran on 200 of the deck's 1,000 windows, and the 152,904 markers in
+  16 rules that stock blocks break too are not judged (route-11). LVS checks
   connectivity only. The antenna check does not apply, because the kit
   has no antenna rules.
 - The IR figure is static only, with ideal sources at the bumps. No dynamic
   analysis was run.
-- Route-9's views were built by ``make signoff``, and the own check of the
+- Route-11's views were built by ``make signoff``, and the own check of the
   abstract passed on them (see Hand-off views). No check of the sign-off
   judges the views. The timing models and the SDC files were not compared
   with the sign-off's timing, apart from the insertion delay that each

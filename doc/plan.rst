@@ -499,3 +499,36 @@ path at -24.4 ps and the reset recovery at -20.0 ps (sign-off -19.5 and
 -15.6), where it read +6.0 and +10.4. The ECO, fix and final sessions now
 read the SDC after their parasitics, which leaves the flow about 5 ps on
 the safe side of the sign-off on those paths.
+
+Run route-11 is the first complete run with that order. Its final session
+and the sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow (final stage, own extraction)
+     - sign-off
+     - difference
+   * - worst setup slack at SS
+     - +0.1 ps (``u_dispatch.g_slice[0].src_c[3]``)
+     - +10.8 ps (``u_write_path.lr_slot_data_0[214]``, +2.8 ps in the flow)
+     - sign-off 8.0 ps better on the same endpoint
+   * - reset recovery at SS
+     - +2.6 ps
+     - +6.2 ps
+     - sign-off 3.6 ps better
+   * - worst hold slack at SS
+     - +0.8 ps
+     - +1.4 ps, on the same endpoint
+     - sign-off 0.6 ps better
+   * - worst hold slack at FF
+     - +6.3 ps
+     - +4.3 ps (a scan input)
+     - sign-off 2.0 ps worse
+
+So the flow's extraction now errs on the safe side for setup and recovery,
+by 4 to 8 ps, and by up to 2 ps on the unsafe side for hold at FF, as in
+route-8. The fix stage's hold margin of 7 ps covers that at FF; at SS the
+sign-off read +1.4 ps because the fix stage's routing took the margin of a
+macro read path that it had just lifted over 7 ps by an RVT swap.

@@ -159,3 +159,119 @@ margin; after the fix stage's routing the margin was gone. The worst setup
 slack is +0.1 ps, into ``u_dispatch.g_slice[0].src_c[3]``, and the reset
 recovery +2.6 ps (``presetn``) and +7.7 ps (``rst_n``) on the flow's
 extraction.
+
+Sign-off
+--------
+
+``signoff run signoff/poyang_rf.toml -j 8 --record`` from the Makefile,
+03:43 to 04:33, after the own checks (all passed: x-after-reset,
+floorplan, scan-shift, vt-mix, utilization, pin-sides, gds-layers) and
+the views::
+
+   PASS x-after-reset
+   PASS floorplan
+   PASS scan-shift
+   PASS vt-mix
+   PASS utilization
+   PASS pin-sides
+   PASS gds-layers
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  bench        15 of 15 items passed, 251 s
+   PASS  crossings    7 of 7 items passed, 330 s
+   PASS  lvs          7 of 7 items passed, 492 s
+   PASS  coverage     3 of 3 items passed, 679 s
+   PASS  macros       7 of 7 items passed, 679 s
+   PASS  power        4 of 4 items passed, 791 s
+   PASS  electrical   13 of 13 items passed, 807 s
+   PASS  parasitics   3 of 3 items passed, 808 s
+   PASS  slack        39 of 39 items passed, 810 s
+   PASS  corners      11 of 11 items passed, 810 s
+   PASS  rtl          6 of 6 items passed, 901 s
+   PASS  ir           2 of 2 items passed, 1421 s
+   PASS  gatesim      22 of 22 items passed, 1555 s
+   OPEN  routing      5 of 6 items passed, 1991 s
+   PASS  exceptions   3 of 3 items passed, 2274 s
+   PASS  clocks       16 of 16 items passed, 2275 s
+   PASS  constrained  19 of 19 items passed, 2276 s
+   PASS  sdc          23 of 23 items passed, 2279 s
+   PASS  mutants      2 of 2 items passed, 2385 s
+   PASS  drc          3 of 3 items passed, 2842 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   PASS grid-share
+   PASS bench-figures
+   PASS abstract
+   SIGNOFF OPEN poyang_rf (not signed off): 26 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks after it passed too: grid-share, bench-figures, abstract.
+The one open item is the two router markers of the fix stage (see above).
+Figures, all from the sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-9
+     - route-11
+   * - setup at SS (func)
+     - -19.5 ps
+     - +10.8 ps, ``lr_valid`` into ``u_write_path.lr_slot_data_0[214]``
+   * - recovery at SS
+     - -15.6 ps
+     - +6.2 ps (``presetn``), +11.2 ps (``rst_n``)
+   * - setup at TT, FF
+     - +98.0, +161.7 ps
+     - +112.2, +171.8 ps (recovery), +151.3, +227.5 ps (setup)
+   * - hold at SS, TT, FF
+     - +9.4, +14.6, +3.6 ps
+     - +1.4, +14.6, +4.3 ps
+   * - port skew at SS, TT, FF
+     - 33.9, 27.5, 24.3 ps
+     - 39.5, 32.2, 29.0 ps
+   * - mean ``clk`` arrival at SS, TT, FF
+     - 482.1, 376.3, 316.5 ps
+     - 464.9, 364.6, 307.6 ps
+   * - clock skew; clock-pin slew at TT
+     - 109.0 ps; 49.0 ps
+     - 118.8 ps; 47.2 ps
+   * - max slew at SS
+     - 316.0 ps
+     - 310.1 ps
+   * - static IR drop, VDD and VSS
+     - 2.89%, 2.80%
+     - 2.89%, 2.80%
+   * - power
+     - 131.8 mW
+     - 131.6 mW
+   * - cell area; placed cells
+     - 8,770.1 um2; 52,446
+     - 8,717.9 um2; 51,921
+   * - wire length (M6, M7)
+     - 1,194,520 um (187,549, 94,079)
+     - 1,185,400 um (186,145, 97,281)
+   * - router markers; DRC deck markers judged
+     - 1; 0
+     - 2; 0
+
+``runs/signoff.csv`` now holds route-11's figures as the sign-off wrote
+them. The mean clock arrival at SS fell by 17.2 ps with the register delay
+stage taken out, less than the 24.5 ps on the tree stage's estimate. The
+port skew grew by 5.6 ps at SS: the final stage read its widest register,
+``u_write_path.lr_slot_data_0[222]``, 43.8 ps early on the flow's
+extraction where the tree stage had left every port register within
+35.0 ps; the cause was not traced in this run.
+
+The hand-off views (``build/views``): Liberty at SS, TT and FF (clk
+insertion 435, 347 and 297 ps), the SDC of both modes, the LEF abstract,
+the netlist, the SPEF and the GDS with the L as its boundary.

@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8`` and ``route-9``.
-Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8`` and ``route-9``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9`` and ``route-11``.
+Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9`` and ``route-11``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -132,3 +132,23 @@ deck's count.
      - 1 (router, after the fix stage's thirteen passes), 0 (deck)
      - 8,770 (sign-off)
      - route-9.rst
+   * - ``route-10``
+     - ff33b56, 5b8f97a from the tree stage (clean clone, empty build folder)
+     - global route (stopped: the early sign-off check failed the SDC's 10 ns bound on ``presetn``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - route-10.rst
+   * - ``route-11``
+     - b94e9bf to the ECO stage, 265e462 after (clean clone, empty build folder)
+     - GDS, views and a whole sign-off verdict with ``--record`` (SIGNOFF OPEN: routing open)
+     - +10.8
+     - 0
+     - +1.4
+     - 0
+     - 2 (router, after the fix stage's twelve passes), 0 (deck)
+     - 8,718 (sign-off)
+     - route-11.rst
