@@ -177,7 +177,7 @@ the views::
    PASS gds-layers
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable in a clone: no locked limits to compare)
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 77 s
    PASS  size         2 of 2 items passed, 77 s
