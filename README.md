@@ -13,13 +13,24 @@ and one load return per cycle. It is one flat level, `poyang_rf`, built for
 The picture is the routed design of run `route-11` (`runs/route-11.rst`),
 M3 in blue and M4 in red, streamed from its GDS, whose boundary is now the
 L. The run is a `make signoff` in a fresh clone with an empty `build/`
-folder, at commit b94e9bf through the ECO stage and 265e462 from the fix
-stage on (the two differ in `flow/fix.tcl`, which no stage had run before
-the change, and in the Makefile's comment on the sign-off's flags): every
+folder, at commit b94e9bf through the ECO stage, 265e462 from the fix
+stage to the views (the two differ only in `flow/fix.tcl`, which no stage
+had run before the change) and 2aa1e2e for the sign-off (the open items
+and a Makefile comment): every
 stage from synthesis to GDS (23:35 to 03:38, with make stopped twice at
 the start of the fix stage, see the run record), the project's own
 checks, the hand-off views and the sign-off command with `--record`. The
 figures below come from that run.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`. Its build inputs (RTL,
+constraints, flow, scripts, Makefile, sign-off configuration and open
+items) are those of commit 2aa1e2e: every stage, view and the sign-off
+of run `route-11` ran with those files' contents. The commits after it
+change only documents, run records and `runs/signoff.csv`. The release is **not signed off**: its sign-off verdict
+is SIGNOFF OPEN, with the two router markers below open, so
+`signoff run --release` was not run (an open item fails it).
 
 ## Status
 
