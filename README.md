@@ -137,9 +137,10 @@ and 8% of the routed wire). The own check `grid-share`:
   from 27,082 markers to these two. Three treatments have been tried over
   route-8, route-9 and route-11: the notch keep-out band (which cleared the
   notch), taking off the wires of the marked nets' neighbours as well
-  (worse: 31 markers on route-9's database), and taking the last spine
-  repeater out of the east channel of the upper row (route-9's spot
-  cleared, the markers moved). A density cap over the channels at global
+  (worse: 31 markers on route-9's database; on route-11's fix database,
+  the 66 nets within 0.3 um of the two markers routed again gave the same
+  two), and taking the last spine repeater out of the east channel of the
+  upper row (route-9's spot cleared, the markers moved). A density cap over the channels at global
   placement, as the lower row's channels have for their middle, has not
   been tried.
 
