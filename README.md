@@ -28,7 +28,8 @@ Release 1.0 is the commit tagged `v1.0`. Its build inputs (RTL,
 constraints, flow, scripts, Makefile, sign-off configuration and open
 items) are those of commit 2aa1e2e: every stage, view and the sign-off
 of run `route-11` ran with those files' contents. The commits after it
-change only documents, run records and `runs/signoff.csv`. The release is **not signed off**: its sign-off verdict
+change only documents, run records, `runs/signoff.csv` and, after the tag, the
+reason text of the open item. The release is **not signed off**: its sign-off verdict
 is SIGNOFF OPEN, with the two router markers below open, so
 `signoff run --release` was not run (an open item fails it).
 
