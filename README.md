@@ -55,7 +55,7 @@ Against route-8 and route-9, the closure classes stand as follows
 | router markers | 1 at the notch edge (M6, `net13817`) | 1 in the east channel of the upper row (M3, against VDD) | 2 on a macro's pin edge in the east channel of the lower row (M2) | a 0.2 um routing keep-out band on every layer along both notch edges, opened at each notch pin (Floorplan, Notch edges); the channel markers are open (Floorplan, Channel markers) |
 | port skew at SS (at most 50 ps) | 52.0 ps | 33.9 ps | 39.5 ps (TT 32.2, FF 29.0) | the tree stage balances the 3,430 port registers to 35 ps on its estimate, and the tree, cts, grt and final stages print port skew (Clock tree, Port skew) |
 | hold buffers at the tree stage | 9,558 (4,480 on scan inputs) | 7,380 (407 on scan inputs) | 6,965 (406 on scan inputs) | scan chains ordered by clock-gate branch (Scan, Chain order); one register delay stage fewer behind the macro spine (Clock tree) |
-| repeatability | global route differed from run to run | five stages run twice, the same DEF each time | route-10's tree stage and a trial of it on route-9's database printed the same figures | the mirroring pass runs first in the next stage on a database read afresh (Repeatability) |
+| repeatability | global route differed from run to run | five stages run twice, the same DEF each time | route-10's and route-11's tree stages and a trial of the same script on route-9's database printed the same figures | the mirroring pass runs first in the next stage on a database read afresh (Repeatability) |
 | margins at sign-off | setup +2.3 ps, hold +1.2 ps | setup -19.5 ps on four inputs, hold +3.6 ps | setup +10.8 ps, recovery +6.2 ps, hold +1.4 ps at SS and +4.3 ps at FF | the flow's ECO, fix and final sessions read the SDC after their parasitics; the fix stage mends the reset synchronizers first (Margins; Clocks and resets) |
 
 Continuous integration (`.ci/run`, empty HOME, in a clean clone) passed
