@@ -59,11 +59,10 @@ Against route-8 and route-9, the closure classes stand as follows
 | margins at sign-off | setup +2.3 ps, hold +1.2 ps | setup -19.5 ps on four inputs, hold +3.6 ps | setup +10.8 ps, recovery +6.2 ps, hold +1.4 ps at SS and +4.3 ps at FF | the flow's ECO, fix and final sessions read the SDC after their parasitics; the fix stage mends the reset synchronizers first (Margins; Clocks and resets) |
 
 Continuous integration (`.ci/run`, empty HOME, in a clean clone) passed
-on commit 2597494 in 23 minutes (1,397 s) with nothing else on the machine,
-and on commit fbc711f in 28 minutes beside route-9's detailed routing; it
-was not run again on the commits since. It runs the function checks and
-the flow side by side; global placement at 14 threads takes most of it,
-so the aim of 20 minutes is not met.
+on commit fd542ad in 26 minutes (1,533 s) with nothing else on the machine
+(on commit 2597494 it had taken 23 minutes). It runs the function checks
+and the flow side by side; global placement at 14 threads takes most of
+it, so the aim of 20 minutes is not met.
 
 RTL freeze: the RTL was frozen at commit 28cc5c8, and the outline is fixed
 (the 394.8 x 246.7 um box of the L). One RTL change has been made since,
@@ -160,8 +159,8 @@ Other open items:
   from the reference register's late clock arrival, about 500 ps at SS, so
   the slack is a few picoseconds either way, mended in the fix stage
   (implementation plan, Clocks and resets).
-- Continuous integration has not been run on the commits of this run; its
-  last time, 23 minutes, is over the aim of 20.
+- Continuous integration took 26 minutes on commit fd542ad, over the aim of
+  20.
 - Mutants pass their bars. The control survivor is mutant 97:
   `u_cdc.request` inverted in `request & acknowledge_p`, in the logic of
   `u_cdc.answered` (rtl/rf_cdc.v). By reasoning, not by a run: it raises
