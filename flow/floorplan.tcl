@@ -113,6 +113,57 @@ if {$macros != 16} {
     error "floorplan: found $macros bank macros, expected 16"
 }
 
+# PIN EDGES AND THE M3 TRACKS
+#
+# The macro obstructs M1 to M4 over its whole outline, and its pins are M4
+# stubs on the pin edge. An M3 track just outside that edge is of three
+# kinds, by its distance g from the edge (the kit's rules, read here from
+# the technology): an M3 wire there keeps its spacing to the obstruction
+# only for g >= M3 half-width + M3 spacing (27 nm); a via down to M2 only
+# for g >= VIA23's M2 half-length + M2 spacing (32 nm); a via up to M4
+# only for g >= VIA34's M4 half-length + M4 spacing (44 nm). On a track of
+# 27 to 44 nm the router can run M3 but cannot leave it by every via, and
+# in runs route-8 and route-11 its last markers at a pin edge were VIA23's
+# M2 within 15 nm of the obstruction on such a track (g = 29 nm). So each
+# of the two outside tracks nearest a pin edge must be either closed to M3
+# (g < 27 nm) or open to both vias (g >= 44 nm); the outline (flow/outline.tcl)
+# is set so, and this stage stops if it is not.
+proc half_length {via layer axis} {
+    foreach box [[[ord::get_db_tech] findVia $via] getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+            return [expr {($axis eq "x" ? [$box getDX] : [$box getDY]) / 2}]
+        }
+    }
+    error "floorplan: no $layer box in $via"
+}
+set m3 [$tech findLayer M3]
+set m3_closed [expr {[$m3 getWidth] / 2 + [$m3 getSpacing]}]
+set via_m2 [expr {[half_length VIA23 M2 x] + [[$tech findLayer M2] getSpacing]}]
+set via_m4 [expr {[half_length VIA34 M4 x] + [[$tech findLayer M4] getSpacing]}]
+set m3_open [expr {max($via_m2, $via_m4)}]
+set grid [$block findTrackGrid $m3]
+lassign [$grid getGridPatternX 0] m3_origin m3_count m3_step
+set edge_faults {}
+set edge_gaps {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [expr {[$inst getOrient] eq "R0"}]
+    set edge [expr {$west ? [$box xMin] : [$box xMax]}]
+    set phase [expr {($edge - $m3_origin) % $m3_step}]
+    set first [expr {$west ? ($phase == 0 ? $m3_step : $phase) : $m3_step - $phase}]
+    lappend edge_gaps $first
+    foreach gap [list $first [expr {$first + $m3_step}]] {
+        if {$gap >= $m3_closed && $gap < $m3_open} {
+            lappend edge_faults "[$inst getName] ([$inst getOrient]): an M3 track $gap nm from the pin edge"
+        }
+    }
+}
+if {[llength $edge_faults]} {
+    error "floorplan: M3 tracks that M3 may use but a via may not leave ($m3_closed to $m3_open nm from a pin edge): [join $edge_faults {; }]"
+}
+puts "floorplan: nearest outside M3 track [join [lsort -unique -integer $edge_gaps] { or }] nm from every pin edge (closed to M3 under $m3_closed nm, open to both vias from $m3_open nm)"
+
 # ROWS AND TAPS
 
 # Rows stop one halo short of every macro, and row pieces under 2 um go.
