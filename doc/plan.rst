@@ -263,12 +263,13 @@ of it.
 
 Macro field. Two rows of eight macros run across the width, at y = 34.0 and
 84.8 um, in four pair columns. In each pair the left macro is mirrored (MY)
-and the right one is not (R0), so both pin edges face a 25 um channel. All
+and the right one is not (R0), so both pin edges face a 25.012 um channel. All
 521 pins of a macro lie on that edge on M4. A channel takes the 1,042 pins of
 its two macros and carries their read and write data to the datapath band on
 the vertical layers. In 25 um M3 gives about 690 tracks and M5 about 520, so
 the channel holds the pins' fan-out with room for the grid's M5 straps. Four
-pair columns of 91.5 um make a row of 366 um, centred in the box. The west
+pair columns of 91.512 um make a row of 366.048 um, which starts at x =
+14.372 um, 4 nm west of centred (Pin edges and the M3 tracks, below). The west
 two pair columns hold the eight ``lo`` macros (lanes 0 to 7), the east two
 the ``hi`` macros, the bottom row group 0 and the top row group 1. A 2 um
 halo keeps cells off the macro edges.
@@ -307,6 +308,36 @@ the upper row, and the fix stage ended with two M2 spacings between a
 macro's obstruction and two of its read-data nets, on its pin edge in the
 east channel of the lower row. A density cap over the upper row's channels
 at global placement, as the lower row has, has not been tried.
+
+Pin edges and the M3 tracks. A macro obstructs M1 to M4 over its whole
+outline, and its pins are M4 stubs 36 nm deep on its pin edge, so every
+read and write-data net leaves its pin on M4 and turns onto the vertical
+M3 tracks (0.009 + 0.036 n um) just outside the edge. By its distance g
+from the edge, such a track is of three kinds under the kit's rules: M3
+may run there only for g of at least M3's half-width and spacing (9 + 18 =
+27 nm); a via down to M2 may stand there only for g of at least VIA23's M2
+half-length and M2's spacing (14 + 18 = 32 nm); a via up to M4 only for g
+of at least VIA34's M4 half-length and M4's spacing (20 + 24 = 44 nm). On a
+track between 27 and 44 nm the router may run M3 that it cannot leave by
+every via. With 25.0 um channels and 91.5 um pair columns, six of the
+sixteen pin edges had such a track: 29 nm for the R0 macros of banks 1
+(``lo``), 3 (``hi``), 5 (``lo``) and 7 (``hi``), 41 nm for banks 1 and 5
+(``hi``), 35 nm for the MY macros of banks 2 and 6 (``lo``). The router's
+last markers at a pin edge were on one of them: in run ``route-8`` (before
+the fix stage) and in ``route-11`` (after it, the two that remained), a
+VIA23 on the track 29 nm west of bank 3's ``hi`` macro, its M2 15 nm from
+the obstruction. The channel is therefore 25.012 um, 28 nm over a whole
+number of M3 pitches, so that a pair column (91.512 um) is a whole number
+of pitches and all four meet the tracks alike; with the field at x =
+14.372 um, the nearest outside track lies 15 nm from each MY macro's pin
+edge and 13 nm from each R0 macro's, both closed to M3, and the next one 51
+and 49 nm away, open to both vias. The floorplan stage reads the rules from
+the technology, measures the two nearest tracks at every pin edge and stops
+if one lies between 27 and 44 nm; on the previous outline it stopped and
+named the six macros above. The port lanes follow the field (Pins): at the
+pin stage of run ``route-12`` against ``route-11``, 864 of the 2,835 port
+pins lie one M5 track (48 nm) east or west of where they were, none
+further.
 
 Around the field:
 
