@@ -205,6 +205,28 @@ and 35 swaps, and the sign-off read 33.9 ps at SS. The tree, cts, grt and final
 stages print the port skew at SS on their parasitics (flow/port_skew.tcl),
 so that a drift shows before the sign-off.
 
+The drift is not bounded by the tree. In route-11 the port registers went
+from -35.0/+32.2 ps at the tree stage to -43.8/+41.3 ps on the final
+stage's extraction (39.5 ps at sign-off). In route-12 the band tree's
+builder gave its second level BUFx12f drivers (route-11: BUFx24) for nets
+of 16 to 18 leaf buffers over about 150 um; on global-route parasitics
+their worst leaf inputs read 117 to 160 ps of slew at SS, one leaf's input
+slew rose from 99 ps on the estimate to 159 ps and its wire took 51 ps
+where the estimate gave 28, and a
+collector register stood +49.7 ps from the mean (+29.1 ps on the
+estimate), with the stage's cell movements changing nothing on the
+estimate (-35.0/+32.6 ps on the grt database as on the cts one). The fix
+stage therefore balances once more on the routed database's extraction,
+by threshold swaps of clock buffers only, which change no outline, pin or
+wire: for each port register more than 35 ps late, the buffer on its clock
+path nearest to it that is not SLVT yet becomes SLVT; for each one more
+than 35 ps early, the nearest LVT one becomes RVT; a round is kept only if
+it narrows the spread and keeps the worst setup slack into register data
+pins where it was or over the 5 ps margin. On route-11's ECO database,
+outside the flow, two rounds swapped 32 buffers and took the port
+registers from -43.9/+41.2 to -34.8/+34.6 ps, the worst setup slack
+unchanged.
+
 Scan
 ----
 
@@ -511,8 +533,8 @@ measured on run route-8's routed database:
 - Setup: the ECO stage swaps thresholds to 0 ps on the flow's extraction and
   the fix stage keeps 5 ps; with the sign-off 10.8 ps better, 0 ps in the
   flow stands for about +10 ps at sign-off.
-- Port skew: 35 ps at the tree stage against the limit of 50 (see Clock
-  tree).
+- Port skew: 35 ps at the tree stage and again on the fix stage's
+  extraction, against the limit of 50 (see Clock tree).
 
 The run-to-run spread adds nothing to these once a stage repeats itself
 (see Repeatability).

@@ -15,6 +15,9 @@ file mkdir $reports
 # one router marker. This stage mends them with as little new routing as it
 # can, in this order:
 #
+#  0. Port skew: clock buffers on the clock paths of port registers more
+#     than 35 ps from the mean clock arrival on the extraction become their
+#     SLVT (late registers) or RVT (early ones) twins.
 #  1. Slew: the driver of each net whose slew at the slow corner is over
 #     the target becomes its SLVT twin (twins share outline, pins and
 #     metal, so no wire changes); a driver that is SLVT already gets the
@@ -125,6 +128,111 @@ proc master_of {name} {
 # The global router's incremental mode must be open while cells and nets
 # change, as it follows each change through callbacks.
 global_route -start_incremental
+
+# 0. PORT SKEW ON EXTRACTED PARASITICS
+#
+# The tree stage holds every port register within 35 ps of the mean clock
+# arrival on its own estimate. In run route-12 the band tree's builder gave
+# its second level BUFx12f drivers for nets of 16 to 18 leaf buffers over
+# some 150 um (route-11 had BUFx24 there), whose routed wires the estimate
+# read short: the band's leaves came up to 23 ps later on global-route
+# parasitics than on the estimate, and a collector register stood +49.7 ps
+# from the mean, against the sign-off's limit of 50. This step balances
+# the port registers once more, on the routed database's extraction, by
+# threshold swaps of clock buffers alone, which keep every outline, pin and
+# wire: for each port register more than the target late, the buffer on its
+# clock path nearest to it that is not SLVT yet becomes its SLVT twin; for
+# each one more than the target early, the nearest LVT one becomes RVT.
+# The path is walked up from the register through buffers and clock gates
+# to the root buffer of its tree, which is not swapped. A round is kept
+# only if it narrows the spread and keeps the worst setup slack into the
+# registers' data pins at the slow corner over the setup margin or where
+# it was (the resets' recovery is mended in step 1b); rounds stop when
+# every port register is within the target or a round is not kept. On
+# route-11's ECO database, outside the flow, two rounds swapped 32 clock
+# buffers and took the port registers from -43.9/+41.2 ps to -34.8/+34.6
+# ps about the mean, the worst setup slack unchanged.
+source $project_dir/flow/port_skew.tcl
+set port_target 35.0
+set port_pins [port_register_pins]
+proc clock_path_buffers {pin} {
+    set found {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 30 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![string match BUF* $master]} break
+        set input [[$inst findITerm A] getNet]
+        # the root of a tree hangs on the port net: not swapped
+        if {[$input getBTerms] ne ""} break
+        lappend found $inst
+        set net $input
+    }
+    return $found
+}
+proc data_setup_worst {} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1 \
+                          -to [all_registers -data_pins]] 0]
+    if {$path eq ""} { return 1e9 }
+    return [slack_ps $path]
+}
+proc port_spread {pins} {
+    set values [lmap item [lindex [port_deviations $pins] 1] {lindex $item 1}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+lassign [report_port_skew fix "extracted parasitics, before the balance" $port_pins] early late
+set port_swaps {}
+for {set round 0} {$round < 8} {incr round} {
+    if {$early >= -$port_target && $late <= $port_target} break
+    set round_swaps {}
+    foreach item [lindex [port_deviations $port_pins] 1] {
+        lassign $item pin deviation
+        if {abs($deviation) <= $port_target} continue
+        set want [expr {$deviation > 0 ? "SL" : "R"}]
+        foreach buffer [clock_path_buffers $pin] {
+            set name [$buffer getName]
+            if {[dict exists $round_swaps $name]} break
+            if {[dict exists $port_swaps $name]} continue
+            set master [[$buffer getMaster] getName]
+            if {$want eq "SL" && ![string match *_SL $master]} {
+                dict set round_swaps $name [list $master [twin $master SL]]
+                break
+            }
+            if {$want eq "R" && [string match *_L $master]} {
+                dict set round_swaps $name [list $master [twin $master R]]
+                break
+            }
+        }
+    }
+    if {[dict size $round_swaps] == 0} break
+    set setup_was [data_setup_worst]
+    dict for {name masters} $round_swaps {
+        replace_cell [get_cells [string map {\\ {}} $name]] [lindex $masters 1]
+    }
+    lassign [port_spread $port_pins] new_early new_late
+    set setup_now [data_setup_worst]
+    if {max(-$new_early, $new_late) >= max(-$early, $late) || $setup_now < min($setup_was, $setup_margin) - 0.05} {
+        dict for {name masters} $round_swaps {
+            replace_cell [get_cells [string map {\\ {}} $name]] [lindex $masters 0]
+        }
+        puts [format "fix: port balance round %d: %d clock buffer swaps not kept (%.1f to %+.1f ps, setup %.1f ps)" \
+            $round [dict size $round_swaps] $new_early $new_late $setup_now]
+        break
+    }
+    set port_swaps [dict merge $port_swaps $round_swaps]
+    set early $new_early
+    set late $new_late
+    puts [format "fix: port balance round %d: %d clock buffers swapped, port registers %.1f to %+.1f ps, setup %.1f ps" \
+        $round [dict size $round_swaps] $early $late $setup_now]
+}
+report_port_skew fix "extracted parasitics, after the balance" $port_pins
+puts "fix: [dict size $port_swaps] clock buffers swapped for port skew: [join [lmap {name masters} $port_swaps {string cat $name " " [lindex $masters 1]}] {, }]"
 
 # 1. SLEW BY THRESHOLD SWAPS AND SIZING
 #
@@ -411,5 +519,5 @@ global_route -end_incremental
 write_db $flow_dir/fix_eco.odb
 set out [open $reports/fix_eco.txt w]
 puts $out [join [concat $before \
-    [list "[dict size $slew_swaps] SLVT swaps for slew, [dict size $hold_swaps] RVT swaps for hold, [dict size $upsizes] drivers upsized, [llength $delay_cells] delay cells, [llength $new_insts] cells placed, [dict size $changed] nets to route again"]] "\n"]
+    [list "[dict size $port_swaps] clock buffer swaps for port skew, [dict size $slew_swaps] SLVT swaps for slew, [dict size $hold_swaps] RVT swaps for hold, [dict size $upsizes] drivers upsized, [llength $delay_cells] delay cells, [llength $new_insts] cells placed, [dict size $changed] nets to route again"]] "\n"]
 close $out
