@@ -21,12 +21,24 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # the cells are legalized. In a trial on route-5's grid database, the
 # placement stage then had 17 to 18% in those channels and 25% in the box,
 # and setup at SS +4.8 ps against -10.6 ps.
+#
+# Since then the route stage has left its clusters of markers in the upper
+# row's channels: 31 of 35 in the east one (route-9), 31 of 38 in the
+# third (route-11), and 232 of 245 in the first (route-12), where the box
+# of 16 x 16 um at x 54 to 70, y 100 to 116 held write-data selects and
+# BUFx16f repeaters at 57% of its area (the channel 29%); the fix stage's
+# twelve passes ended at 348 markers, 343 of them at x 58.1 to 65.2 um, y
+# 106.8 to 114.3 um, in that box. The upper row's channels get
+# the same cap. In a trial on route-12's grid database, the placement stage
+# then had 18 to 22% in the upper row's channels (20 to 29% without), 29%
+# in that box, and setup at SS +13.3 ps against +6.1.
 source $project_dir/flow/outline.tcl
 set channel_caps {}
-for {set pair 0} {$pair < 4} {incr pair} {
-    set x0 [expr {$field_x + $pair * $pair_width + $macro_width}]
-    set y0 [lindex $row_y 0]
-    lappend channel_caps [create_blockage -region [list $x0 $y0 [expr {$x0 + $channel}] [expr {$y0 + $macro_height}]] -max_density 40]
+foreach y0 $row_y {
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set x0 [expr {$field_x + $pair * $pair_width + $macro_width}]
+        lappend channel_caps [create_blockage -region [list $x0 $y0 [expr {$x0 + $channel}] [expr {$y0 + $macro_height}]] -max_density 40]
+    }
 }
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1 \
     -keep_resize_below_overflow 0
