@@ -33,6 +33,33 @@ reason text of the open item. The release is **not signed off**: its sign-off ve
 is SIGNOFF OPEN, with the two router markers below open, so
 `signoff run --release` was not run (an open item fails it).
 
+## Since the release
+
+Three flow changes came after release 1.0, each in its own commit:
+
+- 6ca55f1, floorplan: every macro pin edge 13 or 15 nm from the nearest
+  M3 track outside it (channel 25.012 um, field at x = 14.372 um), so that
+  no track there admits M3 that a via cannot leave; the floorplan stage
+  stops otherwise (implementation plan, Floorplan: Pin edges and the M3
+  tracks). route-11's two open markers stood on such a track.
+- 42b582a, fix stage, step 0: the port registers balanced again on the
+  routed extraction by clock-buffer threshold swaps (implementation plan,
+  Clock tree: Port skew).
+- a1bed4b, global placement: the 40% density cap over the upper row's
+  channels as well as the lower row's.
+
+Run `route-12` (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+6ca55f1, brought forward to 42b582a during its route stage, before the
+fix stage read `flow/fix.tcl`) has its fix stage behind it: no route or
+fix stage marker lies at a pin edge (route-11: three and two), and step 0
+took the port registers from -38.4/+37.6 to -34.3/+34.5 ps about the mean;
+but the route stage left 245 markers, 232 of them in one box of the upper
+row's first channel, and the fix stage ended at 348 (343 in that box). Its
+tree stage added a third register delay stage (the macro lead was 58 ps
+after two, under the 60 ps target), and the tree stage placed 8,078 hold
+buffers against route-11's 6,965. a1bed4b answers the box; no run has
+routed it yet. The figures below are still route-11's.
+
 ## Status
 
 The design is **not signed off**: the sign-off of `route-11`, in both
