@@ -328,8 +328,17 @@ the nets whose pins changed. In route-11, without that repeater, 31 of the
 route stage's 38 markers moved to the channel of the third pair column in
 the upper row, and the fix stage ended with two M2 spacings between a
 macro's obstruction and two of its read-data nets, on its pin edge in the
-east channel of the lower row. A density cap over the upper row's channels
-at global placement, as the lower row has, has not been tried.
+east channel of the lower row: VIA23s on the M3 track 29 nm from that
+edge (Pin edges and the M3 tracks, below). In route-12, with no such
+track left, no route or fix stage marker lay at a pin edge; but 232 of
+the route stage's 245 markers gathered in the upper row's first channel,
+in a box of 16 x 16 um where write-data selects, BUFx16f repeaters and
+hold buffers covered 57% of the area, and the fix stage's passes ended at
+348 markers, 343 of them in that box. Global placement now caps the
+density of the upper row's channels at 40% as well (trial at placement
+on route-12's grid database: 18 to 22% in those channels, 29% in the box,
+setup +13.3 ps against +6.1; run record route-12). No run has routed it
+yet.
 
 Pin edges and the M3 tracks. A macro obstructs M1 to M4 over its whole
 outline, and its pins are M4 stubs 36 nm deep on its pin edge, so every
@@ -359,7 +368,9 @@ if one lies between 27 and 44 nm; on the previous outline it stopped and
 named the six macros above. The port lanes follow the field (Pins): at the
 pin stage of run ``route-12`` against ``route-11``, 864 of the 2,835 port
 pins lie one M5 track (48 nm) east or west of where they were, none
-further.
+further. In route-12 none of the route stage's 245 markers or the fix
+stage's 348 lay within 0.2 um of a pin edge (route-11: three and two, at
+bank 3's ``hi`` macro).
 
 Around the field:
 
