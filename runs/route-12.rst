@@ -186,5 +186,80 @@ Commit a1bed4b makes the cap part of the flow. No run has routed it yet.
 Sign-off
 --------
 
-The own checks, the views and the sign-off run after GDS (11:42); this
-section follows once the sign-off has ended.
+The own checks passed (x-after-reset, floorplan, scan-shift, vt-mix,
+utilization, pin-sides, gds-layers), and then ``signoff run
+signoff/poyang_rf.toml -j 8 --record`` from the Makefile, about 11:50 to
+12:45, beside continuous integration on commit 526f89d from 11:37 (held to
+cores 8 to 14)::
+
+   FAIL  lvs          6 of 7 items passed, 645 s
+   FAIL  clocks       14 of 16 items passed, 2178 s
+   FAIL  routing      4 of 39 items passed, 2219 s
+   FAIL  drc          3 of 12 items passed, 2976 s
+   SIGNOFF FAIL poyang_rf (not signed off): 23 passed; failed: routing, drc, lvs, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The other 23 checks passed (slack, corners, electrical, parasitics, power,
+ir, grid, gatesim, equiv, rtl, crossings, mutants, bench, coverage,
+design, structure, placement, size, macros, exceptions, constrained, sdc,
+goals), and the own checks after it (grid-share, bench-figures,
+abstract). The four failures:
+
+- routing: the 348 router markers of the fix stage, in rows that the open
+  item of route-11 does not match.
+- drc: 81 deck markers in 9 rules (corner spacing on M2 and M3, M4 bends,
+  spacing on M4, M5, M7, V4 and V6), all at x 59 to 63 um, y 108 to 113
+  um, in the box above.
+- lvs: 36 shorts, among them VDD and VSS to signal nets and write-data
+  nets of ``g_bank[5].u_bank.u_sram_lo`` to each other, the router's
+  shorts in the same box.
+- clocks: clock-pin slew at TT 77.4 ps against 60 at
+  ``u_core_regs.write_backs[13]``, one of 8,958 pins, in both modes. That
+  register hangs directly on ``clknet_4_5_0_clk_regs``, a BUFx12f branch
+  net of the register tree with 15 loads, whose inputs read up to 119 ps
+  of slew at SS on global-route parasitics; step 0 did not touch that
+  branch (its one RVT swap was ``clkbuf_leaf_45_clk_band_regs``).
+
+Figures, from the sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-11
+     - route-12
+   * - setup at SS, TT, FF (func)
+     - +10.8, +151.3, +227.5 ps
+     - +13.2, +123.1, +183.8 ps
+   * - hold at SS, TT, FF
+     - +1.4, +14.6, +4.3 ps
+     - +19.8, +11.8, +4.9 ps
+   * - port skew at SS, TT, FF
+     - 39.5, 32.2, 29.0 ps
+     - 30.9, 26.9, 24.8 ps
+   * - mean ``clk`` arrival at SS
+     - 464.9 ps
+     - 454.7 ps
+   * - clock skew; clock-pin slew at TT
+     - 118.8 ps; 47.2 ps
+     - 108.6 ps; 77.4 ps
+   * - static IR drop, VDD
+     - 2.89%
+     - 2.86%
+   * - power
+     - 131.6 mW
+     - 131.7 mW
+   * - cell area; placed cells
+     - 8,717.9 um2; 51,921
+     - 8,814.1 um2; 53,040
+   * - wire length (M6, M7)
+     - 1,185,400 um (186,145, 97,281)
+     - 1,198,624 um (186,090, 93,792)
+   * - router markers; DRC deck markers judged; LVS shorts
+     - 2; 0; 0
+     - 348; 81; 36
+
+The port skew at SS fell from 39.5 to 30.9 ps with step 0, and the hold
+at SS rose to +19.8 ps (the read paths from the macros were no longer the
+worst there). ``runs/signoff.csv`` was written in the clone by
+``--record`` and not taken into the repository: it stays route-11's, the
+release's record.

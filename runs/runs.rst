@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9`` and ``route-11``.
-Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9`` and ``route-11``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11`` and ``route-12``.
+Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11`` and ``route-12``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -152,3 +152,13 @@ deck's count.
      - 2 (router, after the fix stage's twelve passes), 0 (deck)
      - 8,718 (sign-off)
      - route-11.rst
+   * - ``route-12``
+     - 6ca55f1, 42b582a from the fix stage (clean clone, empty build folder)
+     - GDS, views and a whole sign-off verdict with ``--record`` (SIGNOFF FAIL: routing, drc, lvs, clocks)
+     - +13.2
+     - 0
+     - +4.9
+     - 0
+     - 348 (router, after the fix stage's twelve passes, 343 in one box of the upper row's first channel), 81 (deck)
+     - 8,814 (sign-off)
+     - route-12.rst

@@ -48,26 +48,43 @@ Three flow changes came after release 1.0, each in its own commit:
 - a1bed4b, global placement: the 40% density cap over the upper row's
   channels as well as the lower row's.
 
-Run `route-12` (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-6ca55f1, brought forward to 42b582a during its route stage, before the
-fix stage read `flow/fix.tcl`) has its fix stage behind it: no route or
-fix stage marker lies at a pin edge (route-11: three and two), and step 0
-took the port registers from -38.4/+37.6 to -34.3/+34.5 ps about the mean;
-but the route stage left 245 markers, 232 of them in one box of the upper
-row's first channel, and the fix stage ended at 348 (343 in that box). Its
-tree stage added a third register delay stage (the macro lead was 58 ps
-after two, under the 60 ps target), and the tree stage placed 8,078 hold
-buffers against route-11's 6,965. a1bed4b answers the box; no run has
-routed it yet. The figures below are still route-11's.
+Run `route-12` (`runs/route-12.rst`: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 6ca55f1 with an empty
+`build/` folder, brought forward to 42b582a during its route stage,
+before the fix stage read `flow/fix.tcl`) ended **SIGNOFF FAIL**: 23
+checks passed; routing, drc, lvs and clocks failed. What it showed:
+
+- No route or fix stage marker lies at a macro pin edge (route-11: three
+  and two there), so route-11's open item is answered by 6ca55f1.
+- Step 0 held the port registers to -34.4/+34.5 ps on the final
+  extraction, and the sign-off read port skew 30.9 ps at SS (route-11:
+  39.5), 26.9 at TT, 24.8 at FF.
+- Setup +13.2 ps at SS, hold +4.9 ps at FF, +11.8 at TT and +19.8 at SS.
+- But the route stage left 245 markers, 232 in one box of 16 x 16 um in
+  the upper row's first channel, where cells covered 57% of the area, and
+  the fix stage ended at 348 (343 there): they are the routing failure,
+  the drc failure (81 deck markers there) and the lvs failure (36 shorts
+  there). Its tree stage had added a third register delay stage (macro
+  lead 58 ps after two, under the 60 ps target), and 8,078 hold buffers
+  went in (route-11: 6,965). a1bed4b caps the upper row's channels for
+  global placement (the box at 29% in a trial at placement); no run has
+  routed it yet.
+- Clock-pin slew at TT read 77.4 ps against 60 at one register,
+  `u_core_regs.write_backs[13]`, which hangs directly on a BUFx12f branch
+  net of the register tree; not fixed yet.
+
+route-12's `runs/signoff.csv` from `--record` was not taken: the record
+stays route-11's. The figures in the sections below are route-11's, the
+release's, unless they name route-12.
 
 ## Status
 
-The design is **not signed off**: the sign-off of `route-11`, in both
+The design is **not signed off**. Release 1.0's sign-off, that of `route-11`, in both
 modes (`func`, `shift`) at SS, TT and FF, ended **SIGNOFF OPEN**. 26 checks passed, routing stood open on its row in `signoff/pending`, and lock, frozen, antenna, rebuilt, levels, faults and record did not apply (record: the run wrote its 16 figures with `--record` and compared none).
 The one open item is routing: the fix stage left two router markers, M2
 spacings between the obstruction of macro `g_bank[3].u_bank.u_sram_hi`
 and two of its read-data nets on its pin edge, which stand in
-`signoff/pending` with their cause. Every own check passed (below). The
+`signoff/pending` at tag `v1.0` with their cause. Every own check passed (below). The
 run renewed `runs/signoff.csv` (`--record`). Since an open item fails a
 release, `signoff run --release` was not run; release 1.0 is this
 database with that item open. The lock check is not applicable in a
@@ -77,17 +94,19 @@ lock` passed after the locked limits were last brought up to date.
 Against route-8 and route-9, the closure classes stand as follows
 (derivations in the implementation plan):
 
-| class | route-8 | route-9 | route-11 | how |
-|---|---|---|---|---|
-| router markers | 1 at the notch edge (M6, `net13817`) | 1 in the east channel of the upper row (M3, against VDD) | 2 on a macro's pin edge in the east channel of the lower row (M2) | a 0.2 um routing keep-out band on every layer along both notch edges, opened at each notch pin (Floorplan, Notch edges); the channel markers are open (Floorplan, Channel markers) |
-| port skew at SS (at most 50 ps) | 52.0 ps | 33.9 ps | 39.5 ps (TT 32.2, FF 29.0) | the tree stage balances the 3,430 port registers to 35 ps on its estimate, and the tree, cts, grt and final stages print port skew (Clock tree, Port skew) |
-| hold buffers at the tree stage | 9,558 (4,480 on scan inputs) | 7,380 (407 on scan inputs) | 6,965 (406 on scan inputs) | scan chains ordered by clock-gate branch (Scan, Chain order); one register delay stage fewer behind the macro spine (Clock tree) |
-| repeatability | global route differed from run to run | five stages run twice, the same DEF each time | route-10's and route-11's tree stages and a trial of the same script on route-9's database printed the same figures | the mirroring pass runs first in the next stage on a database read afresh (Repeatability) |
-| margins at sign-off | setup +2.3 ps, hold +1.2 ps | setup -19.5 ps on four inputs, hold +3.6 ps | setup +10.8 ps, recovery +6.2 ps, hold +1.4 ps at SS and +4.3 ps at FF | the flow's ECO, fix and final sessions read the SDC after their parasitics; the fix stage mends the reset synchronizers first (Margins; Clocks and resets) |
+| class | route-8 | route-9 | route-11 | route-12 | how |
+|---|---|---|---|---|---|
+| router markers | 1 at the notch edge (M6, `net13817`) | 1 in the east channel of the upper row (M3, against VDD) | 2 on a macro's pin edge in the east channel of the lower row (M2) | 348, 343 in one box of the upper row's first channel; none at a pin edge | a 0.2 um routing keep-out band on every layer along both notch edges, opened at each notch pin (Floorplan, Notch edges); pin edges 13 or 15 nm from the nearest M3 track (Floorplan, Pin edges and the M3 tracks); the upper row's channels capped at global placement since a1bed4b, not yet routed (Floorplan, Channel markers) |
+| port skew at SS (at most 50 ps) | 52.0 ps | 33.9 ps | 39.5 ps (TT 32.2, FF 29.0) | 30.9 ps (TT 26.9, FF 24.8) | the tree stage balances the 3,430 port registers to 35 ps on its estimate, the fix stage balances them again on the routed extraction by clock-buffer threshold swaps (route-12 on); the tree, cts, grt, fix and final stages print port skew (Clock tree, Port skew) |
+| hold buffers at the tree stage | 9,558 (4,480 on scan inputs) | 7,380 (407 on scan inputs) | 6,965 (406 on scan inputs) | 8,078 (466 on scan inputs), a third register delay stage | scan chains ordered by clock-gate branch (Scan, Chain order); one register delay stage fewer behind the macro spine (Clock tree) |
+| repeatability | global route differed from run to run | five stages run twice, the same DEF each time | route-10's and route-11's tree stages and a trial of the same script on route-9's database printed the same figures | not measured | the mirroring pass runs first in the next stage on a database read afresh (Repeatability) |
+| margins at sign-off | setup +2.3 ps, hold +1.2 ps | setup -19.5 ps on four inputs, hold +3.6 ps | setup +10.8 ps, recovery +6.2 ps, hold +1.4 ps at SS and +4.3 ps at FF | setup +13.2 ps, hold +4.9 ps at FF and +19.8 ps at SS | the flow's ECO, fix and final sessions read the SDC after their parasitics; the fix stage mends the reset synchronizers first (Margins; Clocks and resets) |
 
 Continuous integration (`.ci/run`, empty HOME, in a clean clone) passed
 on commit fd542ad in 26 minutes (1,533 s) with nothing else on the machine
-(on commit 2597494 it had taken 23 minutes). It runs the function checks
+(on commit 2597494 it had taken 23 minutes). It passed on 42b582a in
+1,814 s and on 526f89d in 1,576 s, each held to 7 of the 15 cores beside
+a flow run, so those times do not compare with the aim. It runs the function checks
 and the flow side by side; global placement at 14 threads takes most of
 it, so the aim of 20 minutes is not met.
 
@@ -155,7 +174,10 @@ and 8% of the routed wire). The own check `grid-share`:
 
 ## Open items
 
-`signoff/pending` holds route-11's one open sign-off item:
+At HEAD, `signoff/pending` holds route-12's four rows (routing, drc,
+lvs: the 348 markers of one upper-channel box; clocks: the one clock pin
+over the slew limit), with their figures and causes as above. At tag
+`v1.0` it holds route-11's one open sign-off item:
 
 - two router markers, M2 spacings between the obstruction of macro
   `g_bank[3].u_bank.u_sram_hi` and its read-data nets `rdata[205]` and
