@@ -164,7 +164,11 @@ each lane. Lane L's 128 pins run at a pitch of 0.144 um from x = 16.620 +
 22.875 L um, bit by bit, with the four pins of each bit in the order
 ``dsp_src_a``, ``dsp_src_b``, ``dsp_src_c``, ``wb_data`` (lane 0 spans x
 16.620 to 34.908, lane 15 x 359.724 to 378.012). Bit 32L + k of each bus is
-the k-th bit of lane L.
+the k-th bit of lane L. These positions are release 1.0's (route-11). The
+floorplan after it (channel 25.012 um, field at x = 14.372 um) starts lane
+L at 16.595 + 22.878 L um before the move to the track: in route-12, 864
+of the 2,835 port pins lay one M5 track (48 nm) east or west of these,
+none further.
 
 .. list-table::
    :header-rows: 1
