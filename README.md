@@ -106,7 +106,9 @@ Continuous integration (`.ci/run`, empty HOME, in a clean clone) passed
 on commit fd542ad in 26 minutes (1,533 s) with nothing else on the machine
 (on commit 2597494 it had taken 23 minutes). It passed on 42b582a in
 1,814 s and on 526f89d in 1,576 s, each held to 7 of the 15 cores beside
-a flow run, so those times do not compare with the aim. It runs the function checks
+a flow run, so those times do not compare with the aim; on 73f1dbc, with
+nothing else on the machine, in 21 minutes (1,266 s), global placement
+ending after fewer routability rounds than before. It runs the function checks
 and the flow side by side; global placement at 14 threads takes most of
 it, so the aim of 20 minutes is not met.
 
@@ -208,8 +210,8 @@ Other open items:
   from the reference register's late clock arrival, about 500 ps at SS, so
   the slack is a few picoseconds either way, mended in the fix stage
   (implementation plan, Clocks and resets).
-- Continuous integration took 26 minutes on commit fd542ad, over the aim of
-  20.
+- Continuous integration took 21 minutes (1,266 s) on commit 73f1dbc, 66 s
+  over the aim of 20 (26 minutes on fd542ad).
 - Mutants pass their bars. The control survivor is mutant 97:
   `u_cdc.request` inverted in `request & acknowledge_p`, in the logic of
   `u_cdc.answered` (rtl/rf_cdc.v). By reasoning, not by a run: it raises
