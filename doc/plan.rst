@@ -141,7 +141,11 @@ taken off before it runs. Its upper levels are placed for the whole core,
 so a level-four buffer could sit 110 um from its leaves, which gave one leaf
 122 ps of delay and about 3,500 hold buffers on the write-back inputs behind
 it. The builder therefore puts a buffer every 40 um on those nets and
-repairs long clock nets.
+repairs long clock nets. The builder also hangs a few flops directly on
+branch nets among the leaf buffers, where they read the branch's slew (77.4
+ps at TT against 60 on one core register in run route-12). The tree stage
+gives each run of such flops, at most 30 um long, a BUFx8 leaf buffer of
+its own.
 
 The datapath band below the macro rows still hung on 130 to 180 um of wire
 from a level-four buffer over the macro field, and its port registers were
@@ -160,8 +164,12 @@ last, one BUFx12f that carries the clock on to the next channel. The spine
 reaches the near channels first, so those are held back by further BUFx12f
 stages until the four columns lie within 20 ps. The register tree's input
 then moves behind BUFx24 stages at the port until every macro leads the
-bank request registers by at least 60 ps at the fast corner. The tree stage
-prints each step, and fails if the lead is not reached.
+bank request registers by at least 60 ps at the fast corner. A lead short
+by 15 ps or less is first met by swapping the spine's buffers to SLVT,
+because a stage adds about 13 ps at FF and run route-12's third stage,
+taken for a lead of 58 ps, raised the hold buffers from route-11's 6,965 to
+8,078. The tree stage prints each step, and fails if the lead is not
+reached.
 
 Each of those stages delays every register's clock by about 26 ps at SS
 (13 ps at FF), and the core reset's budget counts from the register clock:

@@ -203,6 +203,65 @@ foreach net [$block getNets] {
 }
 puts "tree: $far_nets far branches, $far_buffers repeaters added"
 
+# FLOPS ON BRANCH NETS
+
+# The builder hangs some flops directly on a branch net among its leaf
+# buffers. In run route-12, u_core_regs.write_backs[13] sat on
+# clknet_4_5_0_clk_regs, a BUFx12f net with 15 loads over about 150 um,
+# and read 77.4 ps of clock-pin slew at TT against 60 at sign-off. Such
+# flops are one buffer earlier than their neighbours on leaves, so each run
+# of them at most 30 um long along x gets a BUFx8 leaf buffer of its own at
+# its centre, fed from the branch net.
+set branch_nets 0
+set branch_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match clkbuf_* [$source getName]]} continue
+    if {![string match *_clk_regs [$net getName]]} continue
+    set flops {}
+    set buffer_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match BUF* [$master getName]]} { incr buffer_loads }
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        set box [$load getBBox]
+        lappend flops [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    if {$buffer_loads == 0 || [llength $flops] == 0} continue
+    set flops [lsort -integer -index 1 $flops]
+    set runs {}
+    set run {}
+    set start [lindex $flops 0 1]
+    foreach flop $flops {
+        if {[lindex $flop 1] - $start > $leaf_diameter} {
+            lappend runs $run
+            set run {}
+            set start [lindex $flop 1]
+        }
+        lappend run [lindex $flop 0]
+    }
+    lappend runs $run
+    set index 0
+    foreach run $runs {
+        lassign [sink_centre $run] x y
+        set out [add_buffer "[$source getName]_flops_$index" [$db findMaster BUFx8_ASAP7_75t_L] $x $y $net]
+        foreach iterm $run {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        puts "tree: branch net [$net getName]: [llength $run] flops to [$source getName]_flops_$index at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+        incr index
+        incr branch_buffers
+    }
+    incr branch_nets
+}
+puts "tree: $branch_nets branch nets with flops, $branch_buffers leaf buffers added"
+
 # MACRO CLOCK
 
 # The macros of a pair face each other across their channel, where both
@@ -316,6 +375,12 @@ foreach column $columns {
 # stage at the port, until every macro leads the request registers by
 # 60 ps. Early macros also launch early into the collectors, which would
 # otherwise need hold buffers there.
+#
+# A stage adds about 13 ps at the fast corner. Run route-12 stood at 58 ps
+# after two stages, and the third raised the hold buffers to 8,078 (route-11
+# had 6,965). So a lead short by at most 15 ps is first met by swapping the
+# macro spine's buffers to their SLVT twins, which share outline and pins,
+# and a stage follows only if that is not enough.
 set register_loads {}
 foreach iterm [$clk_net getITerms] {
     if {![string match macro_clock_* [[$iterm getInst] getName]]} {
@@ -326,6 +391,7 @@ set delay_master [$db findMaster BUFx24_ASAP7_75t_L]
 set delay_input $clk_net
 set stages 0
 set holds 0
+set spine_fast 0
 source $project_dir/flow/padding.tcl
 for {set round 0} {$round < 20} {incr round} {
     detailed_placement
@@ -358,6 +424,20 @@ for {set round 0} {$round < 20} {incr round} {
         continue
     }
     if {$lead >= 60} break
+    if {!$spine_fast && $lead >= 45} {
+        set swapped 0
+        foreach inst [$block getInsts] {
+            if {![string match macro_clock_* [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match *_SL $master]} continue
+            regsub {_(L|R)$} $master {_SL} twin
+            $inst swapMaster [$db findMaster $twin]
+            incr swapped
+        }
+        puts "tree: round $round: $swapped macro spine buffers swapped to SLVT"
+        set spine_fast 1
+        continue
+    }
     set stage_net [add_buffer "register_clock_delay_$stages" $delay_master \
         [expr {[$port_box xMax] + (3 + 2 * $stages) * $dbu}] [$port_box yMin] $delay_input]
     foreach iterm $register_loads {
