@@ -134,11 +134,14 @@ fix.
        point, reads of early warps lose their banks to load returns of late
        warps into the same group.
      - serious
-     - No design change. Reads-first orders with two to six out-of-order
-       return entries gave 65% to 90% in the model, because groups then fill
-       late. The workload is a loop of sixteen instructions, for which the
-       model gives 92% and 93%. The sensitivity is stated in the plan.
-     - ``workload``, reference model
+     - No design change, and the loop of eight is an open item of the
+       testbench. Reads-first orders with two to six out-of-order return
+       entries gave 65% to 90% in the model, because groups then fill late.
+       The sustained workload runs the loop of eight and a loop of sixteen
+       instructions (92% and 93%), and the interface specification's
+       Sustained workload section states how the rates depend on the loop
+       length, with both loops' figures.
+     - ``workload``, ``short-loop`` (fails at 87% and 88%), reference model
    * - R1
      - A load to ``r1`` is outstanding when ``rst_n`` is asserted. After the
        reset a new load to ``r1`` raises the count to one, the old return

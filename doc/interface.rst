@@ -495,12 +495,16 @@ sampled) a lone instruction is offered: warp 7, sources ``R(0,0,0)``,
 ``R(0,1,0)`` and ``R(0,2,0)``, no destination. The loop starts in the cycle
 after the lanes capture the lone instruction.
 
-Program. Each of the 8 warps runs 16 iterations of a software-pipelined loop
-of 16 instructions. In iteration i the loop computes on group ``g = i mod 2``
-and fills group ``h = 1 - g`` for the next iteration. Registers are written
-``R(group, bank, row)`` for register number ``group + 2 bank + 8 row``. The
-loop has four loads of four registers, in slots 0, 4, 8 and 12, and twelve
-three-source instructions in the other slots.
+Program. The workload runs one of two software-pipelined loops, the loop of
+16 instructions (the default) or the loop of 8. Each of the 8 warps runs 16
+iterations of the loop of 16, or 32 of the loop of 8, so both give 2,048
+loop instructions and 2,048 load returns. In iteration i the loop computes
+on group ``g = i mod 2`` and fills group ``h = 1 - g`` for the next
+iteration. Registers are written ``R(group, bank, row)`` for register number
+``group + 2 bank + 8 row``.
+
+The loop of 16 has four loads of four registers, in slots 0, 4, 8 and 12,
+and twelve three-source instructions in the other slots.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +526,39 @@ three-source instructions in the other slots.
      - write-back ``R(g,3,6)``
    * - three-source k = 3, 7, 11 (slots 5, 10, 15)
      - ``R(g,2,3)``, ``R(g,0,3)``, ``R(g,1,3)``
+     - write-back ``R(g,3,7)``
+
+The loop of 8 has two loads of four registers, in slots 0 and 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - sources
+     - destination
+   * - 0
+     - ``R(g,0,7)``
+     - load of 4 from ``R(h,0,0)``
+   * - 1
+     - ``R(g,0,0)``, ``R(g,1,0)``, ``R(g,2,0)``
+     - write-back ``R(g,3,2)``
+   * - 2
+     - ``R(g,0,1)``, ``R(g,1,1)``, ``R(g,2,1)``
+     - write-back ``R(g,3,3)``
+   * - 3
+     - ``R(g,1,0)``, ``R(g,2,1)``, ``R(g,0,0)``
+     - write-back ``R(g,3,4)``
+   * - 4
+     - ``R(g,1,7)``
+     - load of 4 from ``R(h,0,1)``
+   * - 5
+     - ``R(g,2,0)``, ``R(g,0,1)``, ``R(g,1,1)``
+     - write-back ``R(g,3,5)``
+   * - 6
+     - ``R(g,0,0)``, ``R(g,2,1)``, ``R(g,1,0)``
+     - write-back ``R(g,3,6)``
+   * - 7
+     - ``R(g,1,1)``, ``R(g,0,0)``, ``R(g,2,0)``
      - write-back ``R(g,3,7)``
 
 Every loop instruction carries ``warp << 16 | iteration << 8 | slot`` in
@@ -562,6 +599,16 @@ the last, both counted. Rates are rounded down to whole percent.
    * - ``FIGURE latency_cycles N``
      - cycles from the acceptance of a lone instruction, before the loop, to
        the edge at which the lanes capture it
+
+With two collectors both rates must reach 90% on each loop, and with one
+collector 45%. The rates depend on the loop length. Just after a swap point
+the source reads of the early warps lose their banks to the load returns of
+the late warps into the same group, because a load return is granted ahead
+of source reads (Bank arbitration), and the loop of 8 has twice as many
+swap points per instruction as the loop of 16. With two collectors the
+design gives 92% dispatch rate and 93% load-return rate on the loop of 16,
+and 87% and 88% on the loop of 8, short of the 90%. One collector gives 49%
+and 50% on both loops.
 
 Revision
 --------

@@ -339,8 +339,6 @@ class PoyangRF:
 
 # SUSTAINED WORKLOAD
 
-ITERATIONS = 16
-SLOTS = 16
 LOAD_COUNT = 4
 RETURN_DELAY = 20
 LANE_DELAY = 6
@@ -358,7 +356,38 @@ ARITHMETIC = (
 )
 
 
-def loop_op(warp, iteration, slot):
+# short loop: slot, then the sources' (bank, row) and the load row or the
+# write-back (bank, row)
+SHORT_LOOP = (
+    (((0, 7),), 0),
+    (((0, 0), (1, 0), (2, 0)), (3, 2)),
+    (((0, 1), (1, 1), (2, 1)), (3, 3)),
+    (((1, 0), (2, 1), (0, 0)), (3, 4)),
+    (((1, 7),), 1),
+    (((2, 0), (0, 1), (1, 1)), (3, 5)),
+    (((0, 0), (2, 1), (1, 0)), (3, 6)),
+    (((1, 1), (0, 0), (2, 0)), (3, 7)),
+)
+
+# loop length: iterations
+LOOPS = {16: 16, 8: 32}
+
+
+def short_loop_op(warp, iteration, slot):
+    g = iteration % 2
+    h = 1 - g
+    info = warp << 16 | iteration << 8 | slot
+    sources, target = SHORT_LOOP[slot]
+    srcs = [R(g, bank_index, row) for bank_index, row in sources]
+    if len(srcs) == 1:
+        dkind = 0b100 | (LOAD_COUNT - 1)
+        return encode_op(warp, srcs, R(h, 0, target), dkind, info)
+    return encode_op(warp, srcs, R(g, *target), 1, info)
+
+
+def loop_op(warp, iteration, slot, slots=16):
+    if slots == 8:
+        return short_loop_op(warp, iteration, slot)
     g = iteration % 2
     h = 1 - g
     info = warp << 16 | iteration << 8 | slot
@@ -381,10 +410,11 @@ LONE_INFO = 0x80000000
 
 
 class Workload:
-    def __init__(self, collectors):
+    def __init__(self, collectors, slots=16):
         self.rf = PoyangRF(collectors)
-        self.program = [[Op(loop_op(warp, i, s)) for i in range(ITERATIONS)
-                         for s in range(SLOTS)] for warp in range(WARPS)]
+        self.length = LOOPS[slots] * slots
+        self.program = [[Op(loop_op(warp, i, s, slots)) for i in range(LOOPS[slots])
+                         for s in range(slots)] for warp in range(WARPS)]
         self.next_index = [0] * WARPS
         self.offer = None
         self.last_warp = LONE_WARP
@@ -419,7 +449,7 @@ class Workload:
         busy = self.rf.iss_busy
         for step in range(1, WARPS + 1):
             warp = (self.last_warp + step) % WARPS
-            if self.next_index[warp] >= ITERATIONS * SLOTS:
+            if self.next_index[warp] >= self.length:
                 continue
             op = self.program[warp][self.next_index[warp]]
             if not self.would_collide(op, busy):
@@ -451,7 +481,7 @@ class Workload:
         rf = self.rf
         setup_writes = WARPS * REGS
         lone_offer_cycle = setup_writes + 2
-        total = WARPS * ITERATIONS * SLOTS
+        total = WARPS * self.length
         n = 0
         while True:
             if n >= limit:
@@ -528,8 +558,8 @@ class Workload:
         }
 
 
-def print_report(collectors, result):
-    print(f"collectors {collectors}")
+def print_report(collectors, slots, result):
+    print(f"collectors {collectors}, loop of {slots}")
     for name in ("dispatch_rate_pct", "load_return_rate_pct", "latency_cycles"):
         print(f"FIGURE {name} {result[name]}")
     for name, value in result.items():
@@ -705,6 +735,7 @@ def main():
     parser.add_argument("--collectors", type=int, choices=(1, 2, 3))
     parser.add_argument("--all", action="store_true")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--loop", type=int, choices=(8, 16), help="loop length; both by default")
     args = parser.parse_args()
 
     if args.selftest:
@@ -715,8 +746,10 @@ def main():
         counts = (args.collectors,)
     else:
         parser.error("give --collectors N, --all or --selftest")
-    for collectors in counts:
-        print_report(collectors, Workload(collectors).run())
+    lengths = (args.loop,) if args.loop else (16, 8)
+    for slots in lengths:
+        for collectors in counts:
+            print_report(collectors, slots, Workload(collectors, slots).run())
     return 0
 
 

@@ -61,6 +61,7 @@ module poyang_rf_tb;
   string       test_name = "workload";
   int          seed = 1;
   int          collectors = 2;
+  int          loop_slots = 16;           // sustained workload loop length, from +loop
   int          errors = 0;
   bit          finished = 1'b0;
   longint      cycle = 0;                 // rising clk edges so far
@@ -110,6 +111,11 @@ module poyang_rf_tb;
     collectors = `RF_COLLECTORS;
 `endif
     void'($value$plusargs("collectors=%d", collectors));
+    void'($value$plusargs("loop=%d", loop_slots));
+    if (loop_slots != 16 && loop_slots != 8) begin
+      report_error($sformatf("no workload loop of %0d instructions", loop_slots));
+      loop_slots = 16;
+    end
     keep_stale_loads = $test$plusargs("keep_stale_loads");
     rng_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'h9E37_79B9_7F4A_7C15;
     rng_state = (rng_state ^ (rng_state >> 30)) * 64'hBF58_476D_1CE4_E5B9;
@@ -135,7 +141,8 @@ module poyang_rf_tb;
     join_none
 
     #1;
-    $display("poyang_rf_tb: test %s, seed %0d, clk %.3f ns, %0d collectors", test_name, seed, clk_period, collectors);
+    $display("poyang_rf_tb: test %s, seed %0d, clk %.3f ns, %0d collectors, loop of %0d", test_name, seed, clk_period,
+             collectors, loop_slots);
     if (test_name == "workload") Tests::queue_workload_setup();
     Tests::start_resets();
     case (test_name)

@@ -60,7 +60,7 @@
   endfunction
 
   // SUSTAINED WORKLOAD
-  function automatic logic [63:0] workload_op(int warp, int iteration, int slot);
+  function automatic logic [63:0] workload_op(int warp, int iteration, int slot, int slots);
     /* verilator no_inline_task */
     int g;
     int h;
@@ -69,6 +69,23 @@
     g = iteration % 2;
     h = 1 - g;
     info = 32'(warp) << 16 | 32'(iteration) << 8 | 32'(slot);
+    if (slots == 8)
+      case (slot)
+        0: return make_op(warp, load_kind(4), register_at(h, 0, 0), 1, register_at(g, 0, 7), 0, 0, info);
+        1: return make_op(warp, KIND_WRITE, register_at(g, 3, 2), 3, register_at(g, 0, 0), register_at(g, 1, 0),
+                          register_at(g, 2, 0), info);
+        2: return make_op(warp, KIND_WRITE, register_at(g, 3, 3), 3, register_at(g, 0, 1), register_at(g, 1, 1),
+                          register_at(g, 2, 1), info);
+        3: return make_op(warp, KIND_WRITE, register_at(g, 3, 4), 3, register_at(g, 1, 0), register_at(g, 2, 1),
+                          register_at(g, 0, 0), info);
+        4: return make_op(warp, load_kind(4), register_at(h, 0, 1), 1, register_at(g, 1, 7), 0, 0, info);
+        5: return make_op(warp, KIND_WRITE, register_at(g, 3, 5), 3, register_at(g, 2, 0), register_at(g, 0, 1),
+                          register_at(g, 1, 1), info);
+        6: return make_op(warp, KIND_WRITE, register_at(g, 3, 6), 3, register_at(g, 0, 0), register_at(g, 2, 1),
+                          register_at(g, 1, 0), info);
+        default: return make_op(warp, KIND_WRITE, register_at(g, 3, 7), 3, register_at(g, 1, 1), register_at(g, 0, 0),
+                                register_at(g, 2, 0), info);
+      endcase
     if (slot % 4 == 0)
       return make_op(warp, load_kind(4), register_at(h, 0, slot / 4), 1, register_at(g, (slot / 4) % 3, 7), 0, 0, info);
     k = slot - slot / 4 - 1;
@@ -270,6 +287,8 @@
       int dispatch_rate;
       int return_rate;
       int loop_count;
+      int iterations;
+      int target;
       logic [31:0] info;
       idle_noise = 1'b0;
       keep_busy_history = 1'b0;
@@ -290,9 +309,10 @@
       lr_accepted_edges.delete();
       loop_running = 1'b1;
       program_last_warp = 7;
+      iterations = 256 / loop_slots;
       for (int w = 0; w < 8; w++) begin
-        for (int i = 0; i < 16; i++) begin
-          for (int slot = 0; slot < 16; slot++) program_ops[w].push_back(workload_op(w, i, slot));
+        for (int i = 0; i < iterations; i++) begin
+          for (int slot = 0; slot < loop_slots; slot++) program_ops[w].push_back(workload_op(w, i, slot, loop_slots));
         end
       end
       issue_mode = MODE_PROGRAM;
@@ -304,8 +324,8 @@
       last_dispatch = -1;
       loop_count = 0;
       for (int w = 0; w < 8; w++) begin
-        for (int i = 0; i < 16; i++) begin
-          for (int slot = 0; slot < 16; slot++) begin
+        for (int i = 0; i < iterations; i++) begin
+          for (int slot = 0; slot < loop_slots; slot++) begin
             info = 32'(w) << 16 | 32'(i) << 8 | 32'(slot);
             if (id_by_info.exists(info) && dispatched_at.exists(id_by_info[info])) begin
               loop_count++;
@@ -335,6 +355,13 @@
       $display("FIGURE load_return_rate_pct %0d", return_rate);
       $display("FIGURE latency_cycles %0d", latency);
       if (latency != 5) report_error($sformatf("latency of a lone instruction is %0d cycles, expected 5", latency));
+
+      // Two collectors must reach 90% of one per cycle, one collector 45%
+      target = collectors == 1 ? 45 : 90;
+      if (dispatch_rate < target)
+        report_error($sformatf("dispatch rate %0d%% on the loop of %0d, below %0d%%", dispatch_rate, loop_slots, target));
+      if (return_rate < target)
+        report_error($sformatf("load return rate %0d%% on the loop of %0d, below %0d%%", return_rate, loop_slots, target));
     endtask
 
     // ISSUE RATE TESTS

@@ -40,7 +40,7 @@ while read -r plusargs; do
     else
         echo "pass $name"
     fi
-done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"; echo "+test=workload +loop=8")
 
 if [ "$failed" -ne 0 ]; then
     echo "ONE_COLLECTOR FAIL: $failed runs failed"

@@ -130,8 +130,11 @@ for each lane slice (commit 9428ef7).
 | detailed-router markers | 0 | 2 after the fix stage (38 after the route stage) | sign-off and flow, run `route-11` |
 | max slew | 320 ps | 310.1 ps at SS | sign-off, run `route-11` |
 | die area | at most 97,400 um2 | 97,397 um2 (the box; the DEF and GDS draw the L) | sign-off, run `route-11` |
-| dispatch rate on the sustained workload | at least 90% | 92% | sign-off bench figures, run `route-11` |
-| load-return rate on the sustained workload | at least 90% | 93% | sign-off bench figures, run `route-11` |
+| dispatch rate on the sustained workload, loop of 16 | at least 90% | 92% | sign-off bench figures, run `route-11` |
+| load-return rate on the sustained workload, loop of 16 | at least 90% | 93% | sign-off bench figures, run `route-11` |
+| dispatch rate on the sustained workload, loop of 8 | at least 90% | **87%, missed** (2,048 instructions over 2,333 edges) | own check `short-loop` on the RTL of 9428ef7 |
+| load-return rate on the sustained workload, loop of 8 | at least 90% | **88%, missed** (2,048 returns over 2,324 edges) | own check `short-loop` on the RTL of 9428ef7 |
+| both rates with one collector, both loops | at least 45% | 49% and 50% on each loop | `make one-collector` on the RTL of 9428ef7 |
 | latency, issue to lanes | at most 5 cycles | 5 | sign-off bench figures, run `route-11` |
 | line and branch coverage | at least 90% | 100% and 100% | sign-off, run `route-11` |
 | mutants | pass | pass (control survivor 97, below) | sign-off, run `route-11` |
@@ -197,6 +200,18 @@ over the slew limit), with their figures and causes as above. At tag
 
 Other open items:
 
+- The sustained workload misses its 90% on the loop of 8 instructions:
+  with two collectors the RTL gives 87% dispatch rate and 88% load-return
+  rate (the reference model the same, with two and with three
+  collectors), while the loop of 16 gives 92% and 93%. Just after a swap
+  point the source reads of the early warps lose their banks to the load
+  returns of the late warps into the same group, because a load return
+  is granted ahead of source reads (interface specification, Bank
+  arbitration), and the loop of 8 has twice the swap points per
+  instruction (281 lost reads, 248 swap points). The run stands in
+  `tb/pending` as `short-loop`, which fails; no design change has been
+  made for it (design review, row S2).
+
 - Margins are thin: hold +1.4 ps at SS and +4.3 ps at FF, setup +10.8 ps
   and recovery +6.2 ps at SS at sign-off. The SS hold is a read path from
   `g_bank[3].u_bank.u_sram_lo` into a collector register, which the fix
@@ -226,7 +241,7 @@ Other open items:
 |---|---|
 | `rtl/` | Verilog of every unit, one module per file |
 | `sim/` | simulation model of the `fakeram7_64x256` macro |
-| `tb/` | self-checking testbench, the one-collector build and the four-state reset check |
+| `tb/` | self-checking testbench, the one-collector build, the loop-of-8 workload run, the four-state reset check and the testbench's open items |
 | `model/` | cycle-level reference model at the ports |
 | `doc/` | interface specification, implementation plan, review table, integration notes for the chip team |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -248,7 +263,9 @@ verdict SIGNOFF PASS counts as signed off.
 
 runs what continuous integration runs (`.ci/run` calls it): the lock, design
 and bench checks, coverage and mutants through `signoff`, the model's
-self-test, the four-state reset check and the bench with one collector, and
+self-test, the four-state reset check, the bench with one collector, and
+the sustained workload's loop of 8 with two collectors (a listed miss in
+`tb/pending`, so CI fails only if its result and the list disagree), and
 beside them the flow through global placement, `signoff run --early` on the
 placed database and the floorplan check.
 
@@ -259,11 +276,11 @@ scan, pins, grid, placement, clock tree with the port-skew balance, hold
 repair, global and detailed route, the threshold-swap ECO, the fix stage,
 fill, GDS), runs the project's own checks (scan shift, Vt mix,
 utilization, pin edges, GDS layers and kit origin, floorplan, four-state
-reset), builds the hand-off views (`make views`), runs `signoff run
+reset, the workload's loop of 8), builds the hand-off views (`make views`), runs `signoff run
 signoff/poyang_rf.toml` in both modes at the three corners of the limits
 (SS, TT, FF), then the own checks that read its report or the views (grid
 share, bench figures, the LEF abstract), and fails when an own check fails
-without a row in `signoff/pending`. Thread counts are pinned in the
+without a row in `signoff/pending` or `tb/pending`. Thread counts are pinned in the
 Makefile: 14 from the floorplan through global placement, 8 after.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the
 run (route-11 ran this way), and `SIGNOFF_FLAGS=--release` judges a
@@ -271,7 +288,7 @@ release against the committed record; the sign-off takes the two only in
 separate runs.
 
 Other targets: `make model` (reference-model figures for one, two and three
-collectors), `make one-collector`, and each stage by name (`make synth`,
+collectors on both loops), `make one-collector`, `make short-loop`, and each stage by name (`make synth`,
 `floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `fix`, `final`,
 `gds`), `make congestion` (the global route's congestion map), `make views`
 (from a finished run's final files) and `make own-abstract-damaged` (the
