@@ -251,8 +251,7 @@ short-loop:
 
 # Every stage to GDS, the project's own checks, the hand-off views and the
 # sign-off command in both modes at every corner. A failing own check stops
-# nothing here, but it must stand in signoff/pending or tb/pending under its
-# own name,
+# nothing here, but it must stand in signoff/pending under its own name,
 # and a listed check that passes must leave the list, so the last step
 # compares the two. The grid share and the bench figures read the sign-off
 # report, and the abstract check the views, so they run after both, also
@@ -314,16 +313,16 @@ signoff: own-checks $(FLOW_DIR)/congestion.png
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/poyang_rf; echo $$? > build/signoff/status
 	$(call run_checks,$(OWN_AFTER))
 	@status=$$(cat build/signoff/status); while read result check; do \
-		listed=$$(cat signoff/pending tb/pending 2>/dev/null | grep -c "^$$check[[:space:]]"); \
-		if [ $$result = FAIL ] && [ "$$listed" = 0 ]; then echo "own check $$check failed and is not in signoff/pending or tb/pending"; status=1; fi; \
-		if [ $$result = PASS ] && [ "$$listed" != 0 ]; then echo "own check $$check passes but stands in signoff/pending or tb/pending"; status=1; fi; \
+		listed=$$(grep -c "^$$check[[:space:]]" signoff/pending 2>/dev/null); \
+		if [ $$result = FAIL ] && [ "$$listed" = 0 ]; then echo "own check $$check failed and is not in signoff/pending"; status=1; fi; \
+		if [ $$result = PASS ] && [ "$$listed" != 0 ]; then echo "own check $$check passes but stands in signoff/pending"; status=1; fi; \
 	done < build/checks/summary.txt; exit $$status
 
 # CONTINUOUS INTEGRATION
 
 # The lock, the RTL checks, the bench with one collector, the sustained
 # workload's loop of 8 (a listed miss, so it fails CI only when its result
-# and tb/pending disagree) and the flow through global placement, with the early constraint check on the placed
+# and signoff/pending disagree) and the flow through global placement, with the early constraint check on the placed
 # database and the floorplan check. The function checks and the flow run
 # side by side (make -j2): the flow takes 14 threads through global
 # placement, the function checks 4, so the two fit the machine's 15 cores
@@ -340,10 +339,10 @@ ci-function:
 	$(MAKE) x-after-reset
 	$(MAKE) one-collector
 	@if $(MAKE) -s short-loop; then result=PASS; else result=FAIL; fi; \
-	listed=$$(grep -c "^short-loop[[:space:]]" tb/pending 2>/dev/null); \
-	if [ $$result = FAIL ] && [ "$$listed" = 0 ]; then echo "short-loop failed and is not in tb/pending"; exit 1; fi; \
-	if [ $$result = PASS ] && [ "$$listed" != 0 ]; then echo "short-loop passes but stands in tb/pending"; exit 1; fi; \
-	echo "short-loop: $$result, as tb/pending lists"
+	listed=$$(grep -c "^short-loop[[:space:]]" signoff/pending 2>/dev/null); \
+	if [ $$result = FAIL ] && [ "$$listed" = 0 ]; then echo "short-loop failed and is not in signoff/pending"; exit 1; fi; \
+	if [ $$result = PASS ] && [ "$$listed" != 0 ]; then echo "short-loop passes but stands in signoff/pending"; exit 1; fi; \
+	echo "short-loop: $$result, as signoff/pending lists"
 
 ci-flow:
 	$(MAKE) $(FLOW_DIR)/global_place.odb

@@ -134,8 +134,8 @@ fix.
        point, reads of early warps lose their banks to load returns of late
        warps into the same group.
      - serious
-     - No design change, and the loop of eight is an open item of the
-       testbench. Reads-first orders with two to six out-of-order return
+     - No design change, and the loop of eight stands as an open item
+       of the sign-off. Reads-first orders with two to six out-of-order return
        entries gave 65% to 90% in the model, because groups then fill late.
        The sustained workload runs the loop of eight and a loop of sixteen
        instructions (92% and 93%), and the interface specification's

@@ -209,7 +209,7 @@ Other open items:
   is granted ahead of source reads (interface specification, Bank
   arbitration), and the loop of 8 has twice the swap points per
   instruction (281 lost reads, 248 swap points). The run stands in
-  `tb/pending` as `short-loop`, which fails; no design change has been
+  `signoff/pending` as `short-loop`, which fails; no design change has been
   made for it (design review, row S2).
 
 - Margins are thin: hold +1.4 ps at SS and +4.3 ps at FF, setup +10.8 ps
@@ -241,7 +241,7 @@ Other open items:
 |---|---|
 | `rtl/` | Verilog of every unit, one module per file |
 | `sim/` | simulation model of the `fakeram7_64x256` macro |
-| `tb/` | self-checking testbench, the one-collector build, the loop-of-8 workload run, the four-state reset check and the testbench's open items |
+| `tb/` | self-checking testbench, the one-collector build, the loop-of-8 workload run and the four-state reset check |
 | `model/` | cycle-level reference model at the ports |
 | `doc/` | interface specification, implementation plan, review table, integration notes for the chip team |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -265,7 +265,7 @@ runs what continuous integration runs (`.ci/run` calls it): the lock, design
 and bench checks, coverage and mutants through `signoff`, the model's
 self-test, the four-state reset check, the bench with one collector, and
 the sustained workload's loop of 8 with two collectors (a listed miss in
-`tb/pending`, so CI fails only if its result and the list disagree), and
+`signoff/pending`, so CI fails only if its result and the list disagree), and
 beside them the flow through global placement, `signoff run --early` on the
 placed database and the floorplan check.
 
@@ -280,7 +280,7 @@ reset, the workload's loop of 8), builds the hand-off views (`make views`), runs
 signoff/poyang_rf.toml` in both modes at the three corners of the limits
 (SS, TT, FF), then the own checks that read its report or the views (grid
 share, bench figures, the LEF abstract), and fails when an own check fails
-without a row in `signoff/pending` or `tb/pending`. Thread counts are pinned in the
+without a row in `signoff/pending`. Thread counts are pinned in the
 Makefile: 14 from the floorplan through global placement, 8 after.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the
 run (route-11 ran this way), and `SIGNOFF_FLAGS=--release` judges a
