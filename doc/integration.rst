@@ -420,7 +420,7 @@ height of the load-return channel, where the clock tree can run both ways.
      - 139.020
    * - ``rst_n``
      - in
-     - 500, against ``clk``
+     - asynchronous
      - 137.004
    * - ``pclk``
      - in
@@ -428,16 +428,16 @@ height of the load-return channel, where the clock tree can run both ways.
      - 240.012
    * - ``presetn``
      - in
-     - 500, against ``clk``
+     - asynchronous
      - 239.724
 
-Both resets are timed against ``clk``, with half the period outside as for
-any port that has no budget of its own, and the path from each pin to its
-synchronizer is bounded to 1000 ps, counting the input delay, with no hold
-check. The top must release each reset within 500 ps of the ``clk`` edge at
-this block's registers (the insertion delay below). ``presetn`` feeds a
-synchronizer on ``pclk``; timed against ``pclk`` it would need a bound of
-10 ns, over the 1 ns that the specification allows.
+Either reset may be released at any time. The synchronizer in the block
+takes it in (see Resets). The constraints time both resets against ``clk``,
+with an input delay of 500 ps and a bound of 1000 ps from each pin to its
+synchronizer that counts the input delay and has no hold check. These
+figures time the path from the pin to the synchronizer and are no budget for
+the top. The Implementation plan (Clocks and resets) explains why
+``presetn`` is timed against ``clk``.
 
 Clocks
 ------
@@ -524,12 +524,14 @@ No register is over 50 ps at any corner. In route-8 one register was
 about 1 ps of their mean at every corner.
 
 ``pclk`` is asynchronous to ``clk``, and the top needs no relation between
-them. The block crosses between the two itself. An access to a register of
-the core domain is carried by a four-phase request and acknowledge
-handshake (``rf_cdc``). The request, the acknowledge and the core-open
-level each pass a two-flop synchronizer. The address, write data and byte
-strobes are held in the ``pclk`` domain while the request is high, and are
-taken in ``clk`` only on the synchronized request. The read data are held
+them. ``pclk`` may stop between APB transfers, and must run through each
+reset for at least its minimum length (see Resets). The block crosses
+between the two clocks itself. An access to a register of the core domain
+is carried by a four-phase request and acknowledge handshake (``rf_cdc``).
+The request, the acknowledge and the core-open level each pass a two-flop
+synchronizer. The address, write data and byte strobes are held in the
+``pclk`` domain while the request is high, and are taken in ``clk`` only on
+the synchronized request. The read data are held
 in ``clk`` from the acknowledge until the request falls, and are taken in
 ``pclk`` only on the synchronized acknowledge. Every path between the
 clocks is bounded to one core period (1000 ps) and has no hold check.
@@ -545,14 +547,16 @@ asynchronous reset, and two plain flops bring that into the domain before
 anything else samples it. The release passes the same flops, so the top
 needs no synchronizer of its own.
 
-Edge E1 is the third edge of the domain's clock after the reset is asserted.
-The ready outputs (``iss_ready``, ``lr_ready`` or ``apb_pready``) and
-``dsp_valid`` are low from E1, and the logic behind them is reset at every
-edge from E2 while the reset is asserted. After the release the ready
-outputs rise at the seventh edge of the domain's clock and the write-back
-port opens at the same edge, so the first transfer can be accepted at the
-eighth. A reset edge close to a clock edge may add one edge through the
-synchronizer.
+Edge E1 is the third edge of the domain's clock after the reset is asserted,
+and edge E2 is the edge after E1. The ready outputs (``iss_ready``,
+``lr_ready`` or ``apb_pready``) and ``dsp_valid`` are low from E1, and the
+logic behind them is reset at every edge from E2 while the reset is
+asserted. After the release the ready outputs rise at the seventh edge of
+the domain's clock and the write-back port opens at the same edge, so the
+first transfer can be accepted at the eighth. A reset edge close to a clock
+edge may add one edge through the synchronizer. An APB transfer set up
+between the release of ``presetn`` and the eighth edge waits, and ends
+within 8 cycles of ``pclk`` from the eighth edge.
 
 .. list-table::
    :header-rows: 1
@@ -576,11 +580,12 @@ The neighbours must do the following around a core reset:
 - The scheduler must hold its offer until ``iss_ready`` rises again. The
   issue buffer, including an instruction accepted at E1, is discarded, and
   no instruction is dispatched at E1 or later.
-- Write-backs sampled at E1 or later are discarded. Load returns in the
-  buffer that were not granted by E1 are discarded, including one accepted
-  at E1, and one that was waiting at E1 may or may not be written.
-- After the reset ``dsp_valid``, ``dsp_warp``, ``dsp_dst``, ``dsp_kind`` and
-  ``dsp_info`` are zero. The operand outputs are not reset.
+- Write-backs sampled at E1 or later are discarded. Load returns not
+  granted by E1 are discarded, including one accepted at E1 (one granted at
+  E1 is written).
+- ``dsp_valid`` is low from E1. ``dsp_warp``, ``dsp_dst``, ``dsp_kind`` and
+  ``dsp_info`` keep their values at E1 and are zero from E2. The operand
+  outputs are not reset.
 - The register contents survive ``rst_n`` and are unknown until first
   written. The outstanding counts, read groups, ``CTRL``, ``STATUS`` and the
   counters take their reset values.
@@ -599,9 +604,10 @@ Control and status registers
 
 The APB4 slave takes word addresses (``apb_paddr[11:2]``). ``ID`` is held in
 the ``pclk`` domain and answers in the first access phase. Every other
-register is held in the ``clk`` domain and is reached through the crossing,
-and an access to it ends within 8 cycles of ``pclk`` of the setup phase,
-with ``clk`` at 1.0 GHz. A read returns the core's value at the moment that
+register is held in the ``clk`` domain and is reached through the crossing.
+With ``clk`` at 1.0 GHz an access to it ends within 8 cycles of ``pclk``,
+the setup phase included. Below 1.0 GHz such an access may take more than 8
+cycles of ``pclk``. A read returns the core's value at the moment that
 the request reaches the core. A write carries its byte strobes to the core,
 and because the only writable bits lie in byte 0, ``apb_pstrb[0]`` must be
 set for a write to ``CTRL`` or ``STATUS`` to act.
@@ -629,8 +635,10 @@ set for a write to ``CTRL`` or ``STATUS`` to act.
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0 ``ORPHAN`` (a load return came for a warp and group with no load
-       outstanding), bit 1 ``CEILING`` (a load was held at the count ceiling)
+     - bit 0 ``ORPHAN`` (a load return was granted its bank for a warp and
+       group whose count was zero before the edge of the grant), bit 1
+       ``CEILING`` (a load at the head met the count ceiling, whatever else
+       also held it)
    * - 0x010
      - ``DISPATCHED``
      - RO
@@ -650,8 +658,9 @@ set for a write to ``CTRL`` or ``STATUS`` to act.
      - ``HOLD_CYCLES``
      - RO
      - 0
-     - cycles in which the head of the issue buffer was held by the collision
-       check or the count ceiling
+     - cycles in which the head of the issue buffer met one of the first
+       three hold conditions of the Interface specification, Issue port (the
+       collision check or the count ceiling), whatever else also held it
    * - 0x020
      - ``SWAP_POINTS``
      - RO
@@ -661,8 +670,8 @@ set for a write to ``CTRL`` or ``STATUS`` to act.
      - ``SWAP_HOLD_CYCLES``
      - RO
      - 0
-     - cycles in which a swap point at the head was held by the collision
-       check
+     - cycles in which a swap point at the head met one of the first two
+       hold conditions (the collision check), whatever else also held it
    * - 0x028
      - ``READ_RETRIES``
      - RO

@@ -30,7 +30,7 @@ which are synchronous to ``pclk``, and ``rst_n``, which is asynchronous.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz
+     - core clock, up to 1.0 GHz
    * - ``rst_n``
      - in
      - 1
@@ -136,7 +136,9 @@ which are synchronous to ``pclk``, and ``rst_n``, which is asynchronous.
      - 17 each
      - scan chains 0 to 15 on ``clk``, chain 16 on ``pclk``
 
-``scan_out`` is low in the RTL. The chains are stitched in the layout.
+``pclk`` may stop between APB transfers, and must run through each reset for
+at least its minimum length (see Resets). ``scan_out`` is low in the RTL. The
+chains are stitched in the layout.
 
 Register mapping
 ----------------
@@ -196,7 +198,7 @@ low is not accepted and must be held by the sender.
 
 The instruction at the head of the buffer is checked in the cycle in which
 it reaches the head. It is held there, and blocks every later instruction, in
-any cycle in which one of these is true:
+any cycle in which one of these conditions is true:
 
 - a source register lies in a group with loads outstanding for its warp;
 - ``dkind`` is write-back and ``dst`` lies in a group with loads outstanding
@@ -207,10 +209,11 @@ any cycle in which one of these is true:
 - with ``NUM_COLLECTORS`` = 1, an instruction was bound or a waiting read
   was granted at the edge that began the cycle.
 
-Otherwise the instruction is bound in that cycle. Its source reads arbitrate
-for their banks in the same cycle. A load adds its number of registers to the
-outstanding count of its warp and the group of ``dst`` at the end of the cycle
-in which it is bound.
+The first two conditions are the collision check and the third is the count
+ceiling. If no condition is true, the instruction is bound in that cycle. Its
+source reads arbitrate for their banks in the same cycle. A load adds its
+number of registers to the outstanding count of its warp and the group of
+``dst`` at the end of the cycle in which it is bound.
 
 The outstanding count is 6 bits for each warp and group. ``iss_busy[2w+g]``
 is high in cycle n exactly when that count, as it stands after edge n, is not
@@ -258,8 +261,10 @@ Outcome where requests meet:
      - the write-back is written, the load return waits in its buffer
    * - a write-back and a load return to one register in one cycle
      - written in that order, so the load return's value remains
-   * - a load return for a warp and group whose count is zero
-     - written, the count stays at zero and ``STATUS.ORPHAN`` is set
+   * - a load return for a warp and group whose count is zero before the
+       edge of its grant
+     - written, ``STATUS.ORPHAN`` is set, and the count stays at zero or
+       becomes the size of a load bound at that edge
    * - a write-back sampled after the acceptance of an instruction that reads
        the same register, before that instruction is dispatched
      - order free: the read may see either value
@@ -286,7 +291,10 @@ granted its bank at edge m+1 and written at edge m+2. Writes are whole
 registers. The sender guarantees that a write-back never targets a register
 with a load outstanding. The block holds instructions that could break this
 (a write-back destination in a group with loads outstanding), but it does not
-check the write-backs themselves.
+check the write-backs themselves. The scheduler keeps the rule for
+write-backs in flight. It issues no load to a register whose write-back from
+an earlier instruction has not been sampled yet, because the block does not
+hold such a load.
 
 Load-return port
 ----------------
@@ -310,8 +318,9 @@ its count and the block's outstanding count agree. ``dsp_src_a``, ``dsp_src_b`` 
 the operands of the sources that the instruction has. An operand port that the
 instruction does not use keeps the value that it last carried. Every
 ``dsp_*`` output other than ``dsp_valid`` keeps its value while ``dsp_valid``
-is low. ``dsp_valid``, ``dsp_warp``, ``dsp_dst``, ``dsp_kind`` and
-``dsp_info`` are zero after a core reset. The operand outputs are not reset.
+is low, except that a core reset zeroes ``dsp_warp``, ``dsp_dst``,
+``dsp_kind`` and ``dsp_info`` from E2 (see Resets). The operand outputs are
+not reset.
 The register contents are never reset and are unknown until first written.
 
 Swap points
@@ -320,8 +329,9 @@ Swap points
 For each warp the block keeps its read group, the group of ``src_a`` of its
 last bound instruction that had a source (group 0 after reset). A bound
 instruction with a source whose ``src_a`` lies in the other group is a swap
-point. The block counts swap points and the cycles in which a swap point is
-held at the head of the issue buffer by the collision check.
+point. The block counts swap points (``SWAP_POINTS``) and the cycles in which
+a swap point at the head of the issue buffer meets the collision check
+(``SWAP_HOLD_CYCLES``).
 
 Control and status registers
 ----------------------------
@@ -355,9 +365,10 @@ that the request reaches the core, so each counter read is a snapshot.
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0 ``ORPHAN``: a load return came for a warp and group with no
-       load outstanding; bit 1 ``CEILING``: a load was held at the count
-       ceiling; writing 1 to a bit clears it
+     - bit 0 ``ORPHAN`` (a load return was granted its bank for a warp and
+       group whose count was zero before the edge of the grant), bit 1
+       ``CEILING`` (a load at the head met the count ceiling, whatever else
+       also held it). Writing 1 to a bit clears it.
    * - 0x010
      - ``DISPATCHED``
      - RO
@@ -377,8 +388,9 @@ that the request reaches the core, so each counter read is a snapshot.
      - ``HOLD_CYCLES``
      - RO
      - 0
-     - cycles in which the head of the issue buffer was held by the
-       collision check or the count ceiling
+     - cycles in which the head of the issue buffer met one of the first
+       three hold conditions (the collision check or the count ceiling),
+       whatever else also held it
    * - 0x020
      - ``SWAP_POINTS``
      - RO
@@ -388,8 +400,8 @@ that the request reaches the core, so each counter read is a snapshot.
      - ``SWAP_HOLD_CYCLES``
      - RO
      - 0
-     - cycles in which a swap point at the head was held by the collision
-       check
+     - cycles in which a swap point at the head met one of the first two
+       hold conditions (the collision check), whatever else also held it
    * - 0x028
      - ``READ_RETRIES``
      - RO
@@ -419,17 +431,20 @@ a read without error, and keeps its value otherwise. It is zero after
 - ``ID``, an unmapped offset, and any core register while the core is in
   reset end in the first access phase (no wait state). During the core reset
   an access to a core register ends with ``PSLVERR`` and has no effect.
-- Any other access ends after the handshake to the core, within 8 cycles of
-  ``pclk`` of the setup phase with ``clk`` at 1.0 GHz, without error.
+- Any other access ends after the handshake to the core, without error.
+  With ``clk`` at 1.0 GHz it ends within 8 cycles of ``pclk``, the setup
+  phase included. Below 1.0 GHz a core register access may take more than 8
+  cycles of ``pclk``.
 
 Resets
 ------
 
-Each reset asserts asynchronously and is taken into its own domain by a
-synchronizer, both when it is asserted and when it is released, so that every
-flop behind it sees it at the same edge. Edge E1 is the third edge of the
-domain's clock after the reset is asserted. An assertion close to an edge may
-add one edge through the synchronizer.
+Each reset asserts asynchronously and may be released at any time. It is
+taken into its own domain by a synchronizer, both when it is asserted and
+when it is released, so that every flop behind it sees it at the same edge.
+Edge E1 is the third edge of the domain's clock after the reset is asserted,
+and edge E2 is the edge after E1. An assertion close to an edge may add one
+edge through the synchronizer.
 
 - The ready outputs (``iss_ready``, ``lr_ready``, or ``apb_pready``) are
   low from E1, and ``dsp_valid`` is low from E1.
@@ -439,14 +454,16 @@ add one edge through the synchronizer.
   the domain's clock, and the write-back port is open from the same edge, so
   the first transfer can be accepted at the eighth edge. A release close to an
   edge may add one edge through the synchronizer.
+- An APB transfer set up between the release of ``presetn`` and the eighth
+  edge waits, and ends within 8 cycles of ``pclk`` from the eighth edge.
 
 ``rst_n`` discards:
 
 - instructions in the issue buffer, including one accepted at E1, and every
   instruction that would be dispatched at E1 or later;
 - write-backs sampled at E1 or later;
-- load returns in the buffer that were not granted by E1, including one
-  accepted at E1; whether one that was waiting at E1 is written is free;
+- load returns not granted by E1, including one accepted at E1 (one granted
+  at E1 is written);
 - the outstanding counts, read groups, ``CTRL``, ``STATUS`` and the counters,
   which take their reset values.
 
