@@ -166,10 +166,10 @@ stages until the four columns lie within 20 ps. The register tree's input
 then moves behind BUFx24 stages at the port until every macro leads the
 bank request registers by at least 60 ps at the fast corner. A lead short
 by 15 ps or less is first met by swapping the spine's buffers to SLVT,
-because a stage adds about 13 ps at FF and run route-12's third stage,
-taken for a lead of 58 ps, raised the hold buffers from route-11's 6,965 to
-8,078. The tree stage prints each step, and fails if the lead is not
-reached.
+because a stage adds about 13 ps at FF (26 ps at SS) to every register's
+clock. Run route-12 took a third stage for a lead of 58 ps. In run
+route-13 the swap took the lead from 57 to 67 ps after two stages. The
+tree stage prints each step, and fails if the lead is not reached.
 
 Each of those stages delays every register's clock by about 26 ps at SS
 (13 ps at FF), and the core reset's budget counts from the register clock:

@@ -35,7 +35,9 @@ is SIGNOFF OPEN, with the two router markers below open, so
 
 ## Since the release
 
-Three flow changes came after release 1.0, each in its own commit:
+Four flow changes came after release 1.0, each in its own commit, and
+the sustained workload gained its loop of 8 (b044e0f), which the design
+misses (Open items):
 
 - 6ca55f1, floorplan: every macro pin edge 13 or 15 nm from the nearest
   M3 track outside it (channel 25.012 um, field at x = 14.372 um), so that
@@ -47,6 +49,10 @@ Three flow changes came after release 1.0, each in its own commit:
   Clock tree: Port skew).
 - a1bed4b, global placement: the 40% density cap over the upper row's
   channels as well as the lower row's.
+- e17d28c, tree stage: a BUFx8 leaf buffer for flops that the tree builder
+  hangs directly on a branch net, and the macro spine's buffers swapped to
+  SLVT before a whole register delay stage when the macro lead is short by
+  15 ps or less (implementation plan, Clock tree).
 
 Run `route-12` (`runs/route-12.rst`: `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of 6ca55f1 with an empty
