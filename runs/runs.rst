@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11`` and ``route-12``.
-Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11`` and ``route-12``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12`` and ``route-13``.
+Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12`` and ``route-13``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -162,3 +162,13 @@ deck's count.
      - 348 (router, after the fix stage's twelve passes, 343 in one box of the upper row's first channel), 81 (deck)
      - 8,814 (sign-off)
      - route-12.rst
+   * - ``route-13``
+     - 13432bb, e17d28c from the tree stage (clean clone, empty build folder)
+     - GDS, views and a whole sign-off verdict with ``--record`` (SIGNOFF FAIL: electrical, one net's slew)
+     - +17.3
+     - 0
+     - +3.3
+     - 0
+     - 0 (router, after the fix stage), 0 (deck)
+     - 8,772 (sign-off)
+     - route-13.rst
