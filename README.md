@@ -35,7 +35,7 @@ is SIGNOFF OPEN, with the two router markers below open, so
 
 ## Since the release
 
-Four flow changes came after release 1.0, each in its own commit, and
+Five flow changes came after release 1.0, each in its own commit, and
 the sustained workload gained its loop of 8 (b044e0f), which the design
 misses (Open items):
 
@@ -53,35 +53,35 @@ misses (Open items):
   hangs directly on a branch net, and the macro spine's buffers swapped to
   SLVT before a whole register delay stage when the macro lead is short by
   15 ps or less (implementation plan, Clock tree).
+- 2674225, fix stage, step 1a: an SLVT BUFx12f halfway along a net whose
+  loads still read over the slew target after the driver's swap and
+  upsizing.
 
-Run `route-12` (`runs/route-12.rst`: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of 6ca55f1 with an empty
-`build/` folder, brought forward to 42b582a during its route stage,
-before the fix stage read `flow/fix.tcl`) ended **SIGNOFF FAIL**: 23
-checks passed; routing, drc, lvs and clocks failed. What it showed:
+Run `route-12` (`runs/route-12.rst`, commits 6ca55f1 and 42b582a) ended
+SIGNOFF FAIL on a cluster of router markers in the upper row's first
+channel and one clock pin over the slew limit, which a1bed4b and e17d28c
+answer.
 
-- No route or fix stage marker lies at a macro pin edge (route-11: three
-  and two there), so route-11's open item is answered by 6ca55f1.
-- Step 0 held the port registers to -34.4/+34.5 ps on the final
-  extraction, and the sign-off read port skew 30.9 ps at SS (route-11:
-  39.5), 26.9 at TT, 24.8 at FF.
-- Setup +13.2 ps at SS, hold +4.9 ps at FF, +11.8 at TT and +19.8 at SS.
-- But the route stage left 245 markers, 232 in one box of 16 x 16 um in
-  the upper row's first channel, where cells covered 57% of the area, and
-  the fix stage ended at 348 (343 there): they are the routing failure,
-  the drc failure (81 deck markers there) and the lvs failure (36 shorts
-  there). Its tree stage had added a third register delay stage (macro
-  lead 58 ps after two, under the 60 ps target), and 8,078 hold buffers
-  went in (route-11: 6,965). a1bed4b caps the upper row's channels for
-  global placement (the box at 29% in a trial at placement); no run has
-  routed it yet.
-- Clock-pin slew at TT read 77.4 ps against 60 at one register,
-  `u_core_regs.write_backs[13]`, which hangs directly on a BUFx12f branch
-  net of the register tree; not fixed yet.
+Run `route-13` (`runs/route-13.rst`: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 13432bb with an empty
+`build/` folder, brought forward to e17d28c before its tree stage) ended
+**SIGNOFF FAIL** on one net alone: 26 checks passed, and electrical
+failed on `net16388`, whose far loads read 349.5 ps of slew at SS
+against 320. What it showed:
 
-route-12's `runs/signoff.csv` from `--record` was not taken: the record
-stays route-11's. The figures in the sections below are route-11's, the
-release's, unless they name route-12.
+- No router marker after the fix stage, no DRC deck marker and no LVS
+  short; the route stage took 46 minutes and left 8 markers (route-12:
+  2 hours 30 minutes, 245).
+- Clock-pin slew 34.0 ps at TT (route-12: 77.4), port skew 31.5 ps at SS.
+- Setup +17.3 ps at SS, hold +3.3 ps at FF, +10.0 at TT and +6.3 at SS,
+  static IR drop 2.87%.
+- The failing net is a long-wire buffer's (an SLVT BUFx16f over 210 um of
+  wire to four write-data selects), which no stronger driver mends; the
+  fix stage now puts a repeater halfway on such a net (2674225).
+
+The record stays route-11's (`runs/signoff.csv`), since route-12 and
+route-13 failed. The figures in the sections below are route-11's, the
+release's, unless they name a later run.
 
 ## Status
 
@@ -185,10 +185,10 @@ and 8% of the routed wire). The own check `grid-share`:
 
 ## Open items
 
-At HEAD, `signoff/pending` holds route-12's four rows (routing, drc,
-lvs: the 348 markers of one upper-channel box; clocks: the one clock pin
-over the slew limit), with their figures and causes as above. At tag
-`v1.0` it holds route-11's one open sign-off item:
+At HEAD, `signoff/pending` holds no row of the sign-off command: route-13
+failed only on the slew of one net, which the fix stage's step 1a answers
+and which no run has signed off yet. It holds one own row, `short-loop`
+(below). At tag `v1.0` it holds route-11's one open sign-off item:
 
 - two router markers, M2 spacings between the obstruction of macro
   `g_bank[3].u_bank.u_sram_hi` and its read-data nets `rdata[205]` and
