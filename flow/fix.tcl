@@ -292,6 +292,25 @@ puts "fix: [llength $slew_final] pins still over $slew_target ps at the slow cor
 # such net gets one SLVT BUFx12f halfway between its driver and the
 # centre of its loads over the target, and those loads move to it, which
 # halves the longest run of wire. Output ports are left to the top.
+#
+# Halfway can fall on a macro: for net16388 it lay inside g_bank[2]'s low
+# macro, legalization put the repeater 2 um from that macro's pin edge, and
+# the router then spent 36 minutes on one pass there without converging. So
+# the repeater takes the first of these points that lies at least 5 um from
+# every macro: halfway, then halfway in y on the loads' centre column, then
+# halfway in x on the loads' centre row, then the loads' centre.
+proc clear_of_macros {x y} {
+    set margin 5000
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            return 0
+        }
+    }
+    return 1
+}
 set repeaters {}
 set far_loads [dict create]
 foreach pin $slew_final {
@@ -309,8 +328,15 @@ dict for {net pins} $far_loads {
         lappend xs $x
         lappend ys $y
     }
-    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2000.0}]
-    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2000.0}]
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set half_x [expr {($driver_x + $load_x) / 2.0}]
+    set half_y [expr {($driver_y + $load_y) / 2.0}]
+    foreach {x y} [list $half_x $half_y $load_x $half_y $half_x $load_y $load_x $load_y] {
+        if {[clear_of_macros $x $y]} break
+    }
+    set x [expr {$x / 1000.0}]
+    set y [expr {$y / 1000.0}]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] -buffer_name fix_slew \
                     -net_name fix_slew_net -location [list $x $y]]
     puts [format "fix: %s on %s at %.1f %.1f um for %d loads" [get_full_name $buffer] $net $x $y [llength $pins]]
