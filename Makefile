@@ -21,7 +21,7 @@ export PYTHON_EXE ?= python3
 OPENROAD = openroad -no_splash -threads $(STAGE_THREADS) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place clock_main tree cts grt route eco fix final gds picture congestion views check-floorplan FORCE
+.PHONY: platform synth floorplan place clock_main tree cts grt route eco fix slew final gds picture congestion views check-floorplan FORCE
 .SECONDARY:
 
 platform: $(PLATFORM_DIR)/removed.txt
@@ -35,6 +35,7 @@ grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 fix: $(FLOW_DIR)/fix.odb
+slew: $(FLOW_DIR)/slew.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/final.png
@@ -110,7 +111,9 @@ $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_apply.tcl flo
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/eco.odb flow/fix.tcl flow/fix_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fix.odb flow/final.tcl flow/port_skew.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/slew.stamp: $(FLOW_DIR)/fix.odb flow/slew.tcl flow/slew_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/slew.odb flow/final.tcl flow/port_skew.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 
 $(addprefix $(FLOW_DIR)/,floorplan.odb scan.odb pins.odb pdn.odb global_place.odb): STAGE_THREADS = $(EARLY_THREADS)
@@ -138,6 +141,13 @@ $(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.stamp
 		grep "^fix: pin without access point" $(FLOW_DIR)/fix_route.log; \
 	done
 	grep -hE "^fix: " $(FLOW_DIR)/fix.log $(FLOW_DIR)/fix_route.log | cut -c1-300
+
+# The slew stage also runs in two sessions: flow/slew.tcl puts in the
+# repeaters and takes the wires off their nets, flow/slew_route.tcl routes.
+$(FLOW_DIR)/slew.odb: $(FLOW_DIR)/slew.stamp
+	$(OPENROAD) flow/slew.tcl > $(FLOW_DIR)/slew.log 2>&1 || { tail -20 $(FLOW_DIR)/slew.log; exit 1; }
+	$(OPENROAD) flow/slew_route.tcl > $(FLOW_DIR)/slew_route.log 2>&1 || { tail -20 $(FLOW_DIR)/slew_route.log; exit 1; }
+	grep -hE "^(slew|eco): " $(FLOW_DIR)/slew.log $(FLOW_DIR)/slew_route.log | cut -c1-300
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 	$(OPENROAD) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }

@@ -21,8 +21,7 @@ file mkdir $reports
 #  1. Slew: the driver of each net whose slew at the slow corner is over
 #     the target becomes its SLVT twin (twins share outline, pins and
 #     metal, so no wire changes); a driver that is SLVT already gets the
-#     next drive strength of its kind, and a net whose loads still read
-#     over the target gets a repeater halfway to them.
+#     next drive strength of its kind.
 #  2. Hold: for each endpoint under the margin at either corner, the
 #     launching or capturing register becomes its RVT twin where that
 #     alone lifts the endpoint over the margin, lowers the count of
@@ -283,67 +282,6 @@ puts "fix: [dict size $upsizes] drivers upsized: [join [dict values $upsizes] {,
 set slew_final [slew_violators]
 puts "fix: [llength $slew_final] pins still over $slew_target ps at the slow corner: [join $slew_final {, }]"
 
-# 1a. REPEATERS FOR WHAT IS LEFT OF SLEW
-#
-# A net whose far loads still read over the target after that has too
-# much wire for any driver. In run route-13, net16388, an SLVT BUFx16f
-# driving four write-data selects about 100 um away over 210 um of routed
-# wire (45 um of it on M2), read 328 to 361 ps at SS at sign-off. Each
-# such net gets one SLVT BUFx12f halfway between its driver and the
-# centre of its loads over the target, and those loads move to it, which
-# halves the longest run of wire. Output ports are left to the top.
-#
-# Halfway can fall on a macro: for net16388 it lay inside g_bank[2]'s low
-# macro, legalization put the repeater 2 um from that macro's pin edge, and
-# the router then spent 36 minutes on one pass there without converging. So
-# the repeater takes the first of these points that lies at least 5 um from
-# every macro: halfway, then halfway in y on the loads' centre column, then
-# halfway in x on the loads' centre row, then the loads' centre.
-proc clear_of_macros {x y} {
-    set margin 5000
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
-            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-            return 0
-        }
-    }
-    return 1
-}
-set repeaters {}
-set far_loads [dict create]
-foreach pin $slew_final {
-    if {[llength [get_pins -quiet $pin]] == 0} continue
-    dict lappend far_loads [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
-}
-dict for {net pins} $far_loads {
-    set driver [driver_of [lindex $pins 0]]
-    if {$driver eq ""} continue
-    lassign [[sta::sta_to_db_inst [get_cells $driver]] getLocation] driver_x driver_y
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set load_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set load_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set half_x [expr {($driver_x + $load_x) / 2.0}]
-    set half_y [expr {($driver_y + $load_y) / 2.0}]
-    foreach {x y} [list $half_x $half_y $load_x $half_y $half_x $load_y $load_x $load_y] {
-        if {[clear_of_macros $x $y]} break
-    }
-    set x [expr {$x / 1000.0}]
-    set y [expr {$y / 1000.0}]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] -buffer_name fix_slew \
-                    -net_name fix_slew_net -location [list $x $y]]
-    puts [format "fix: %s on %s at %.1f %.1f um for %d loads" [get_full_name $buffer] $net $x $y [llength $pins]]
-    lappend repeaters [get_full_name $buffer]
-}
-puts "fix: [llength $repeaters] slew repeaters"
-
 # 1b. ASYNCHRONOUS INPUTS
 #
 # The resets' bound to their synchronizers counts the input delay from the
@@ -581,5 +519,5 @@ global_route -end_incremental
 write_db $flow_dir/fix_eco.odb
 set out [open $reports/fix_eco.txt w]
 puts $out [join [concat $before \
-    [list "[dict size $port_swaps] clock buffer swaps for port skew, [dict size $slew_swaps] SLVT swaps for slew, [dict size $hold_swaps] RVT swaps for hold, [dict size $upsizes] drivers upsized, [llength $repeaters] slew repeaters, [llength $delay_cells] delay cells, [llength $new_insts] cells placed, [dict size $changed] nets to route again"]] "\n"]
+    [list "[dict size $port_swaps] clock buffer swaps for port skew, [dict size $slew_swaps] SLVT swaps for slew, [dict size $hold_swaps] RVT swaps for hold, [dict size $upsizes] drivers upsized, [llength $delay_cells] delay cells, [llength $new_insts] cells placed, [dict size $changed] nets to route again"]] "\n"]
 close $out

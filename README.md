@@ -35,7 +35,7 @@ is SIGNOFF OPEN, with the two router markers below open, so
 
 ## Since the release
 
-Five flow changes came after release 1.0, each in its own commit, and
+Five flow changes came after release 1.0, and
 the sustained workload gained its loop of 8 (b044e0f), which the design
 misses (Open items):
 
@@ -53,9 +53,10 @@ misses (Open items):
   hangs directly on a branch net, and the macro spine's buffers swapped to
   SLVT before a whole register delay stage when the macro lead is short by
   15 ps or less (implementation plan, Clock tree).
-- 2674225, fix stage, step 1a: an SLVT BUFx12f halfway along a net whose
-  loads still read over the slew target after the driver's swap and
-  upsizing.
+- a slew stage after the fix stage (`flow/slew.tcl`, `flow/slew_route.tcl`):
+  an SLVT BUFx12f between the driver and the far loads of a net that
+  still reads over 310 ps at SS on the fix stage's extraction, placed 5 um
+  clear of every macro, with only the split nets routed again.
 
 Run `route-12` (`runs/route-12.rst`, commits 6ca55f1 and 42b582a) ended
 SIGNOFF FAIL on a cluster of router markers in the upper row's first
@@ -77,7 +78,7 @@ against 320. What it showed:
   static IR drop 2.87%.
 - The failing net is a long-wire buffer's (an SLVT BUFx16f over 210 um of
   wire to four write-data selects), which no stronger driver mends; the
-  fix stage now puts a repeater halfway on such a net (2674225).
+  slew stage now splits such a net with a repeater.
 
 The record stays route-11's (`runs/signoff.csv`), since route-12 and
 route-13 failed. The figures in the sections below are route-11's, the
@@ -186,8 +187,7 @@ and 8% of the routed wire). The own check `grid-share`:
 ## Open items
 
 At HEAD, `signoff/pending` holds no row of the sign-off command: route-13
-failed only on the slew of one net, which the fix stage's step 1a answers
-and which no run has signed off yet. It holds one own row, `short-loop`
+failed only on the slew of one net, which the slew stage answers. It holds one own row, `short-loop`
 (below). At tag `v1.0` it holds route-11's one open sign-off item:
 
 - two router markers, M2 spacings between the obstruction of macro
@@ -279,7 +279,7 @@ placed database and the floorplan check.
 
 rebuilds every stage from an empty `build/` to GDS (synthesis, floorplan,
 scan, pins, grid, placement, clock tree with the port-skew balance, hold
-repair, global and detailed route, the threshold-swap ECO, the fix stage,
+repair, global and detailed route, the threshold-swap ECO, the fix stage, the slew stage,
 fill, GDS), runs the project's own checks (scan shift, Vt mix,
 utilization, pin edges, GDS layers and kit origin, floorplan, four-state
 reset, the workload's loop of 8), builds the hand-off views (`make views`), runs `signoff run
@@ -295,7 +295,7 @@ separate runs.
 
 Other targets: `make model` (reference-model figures for one, two and three
 collectors on both loops), `make one-collector`, `make short-loop`, and each stage by name (`make synth`,
-`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `fix`, `final`,
+`floorplan`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `fix`, `slew`, `final`,
 `gds`), `make congestion` (the global route's congestion map), `make views`
 (from a finished run's final files) and `make own-abstract-damaged` (the
 abstract check on three damaged copies, each of which must fail).
@@ -318,5 +318,8 @@ abstract check on three damaged copies, each of which must fail).
   stage's last markers, are routed again. When the router stops with
   DRT-1231 (a pin without an access point), the pin's net loses its wires
   too and the routing session runs again, at most five times.
+- `slew` (`flow/slew.tcl`, then `flow/slew_route.tcl`): a repeater for
+  each net whose far loads still read over 310 ps at SS after the fix
+  stage, where no driver can help, with only the split nets routed again.
 - `final` (`flow/final.tcl`): fill, the final database and its
   extraction; `gds` streams it with the seven-layer stack.
