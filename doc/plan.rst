@@ -604,3 +604,15 @@ by 4 to 8 ps, and by up to 2 ps on the unsafe side for hold at FF, as in
 route-8. The fix stage's hold margin of 7 ps covers that at FF; at SS the
 sign-off read +1.4 ps because the fix stage's routing took the margin of a
 macro read path that it had just lifted over 7 ps by an RVT swap.
+
+Slew reads the other way. In route-13 the fix stage's extraction read
+the four far loads of ``net16388`` at 328 to 361 ps at SS and the
+sign-off at up to 349.5 ps, one of them (327.8 ps in the flow) under the
+limit of 320. The fix stage's target stays 300 ps for its swaps and
+sizes, which change no wire. A net that is still over 310 ps after them
+has too much wire for any driver, and the slew stage after the fix stage
+splits it with an SLVT BUFx12f between the driver and its far loads, 5
+um clear of every macro. The stage routes only the nets that it splits,
+because the repeater inside the fix stage, where the router takes all of
+that stage's nets again, left it stalled in the band's crossbar (run
+route-14).
