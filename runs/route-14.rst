@@ -63,3 +63,75 @@ ps at SS and hold +4.3 ps at FF (route-13's final stage: +9.3 and +4.3).
 The output port ``dsp_info[19]`` reads 352 ps on the flow's extraction
 with the stage's target and passed the sign-off's limit in route-13; it
 is left to the top, as the stage does for every port.
+
+From the slew stage to the sign-off
+-----------------------------------
+
+::
+
+   slew: slew_repeater25394 on net16388 at 151.5 50.2 um for 4 loads
+   slew: 2 nets to route again: net16388, slew_repeater_net25394
+   eco: after the repeaters: worst setup slack at the slow corner: clk 9.4 ps, pclk 4766.6 ps
+   eco: after the repeaters: worst hold slack at the fast corner: clk 4.3 ps, pclk 7.8 ps
+   slew: 0 pins over their limits at the slow corner after the repeaters
+   final: port skew at the slow corner on extracted parasitics: 3433 port registers from -34.7 to +35.5 ps about the mean of 481.6 ps
+   final: worst setup slack at the slow corner: clk 9.4 ps, pclk 4766.6 ps
+   final: worst hold slack at the fast corner: clk 4.3 ps, pclk 7.8 ps
+   final: worst hold slack at the slow corner: clk 5.5 ps
+
+The router went 30, 1, 1, 0 markers in four passes, as in the trial. The
+own checks passed but ``short-loop``, which fails as listed (87% and 88%
+on the loop of 8), and then ``signoff run signoff/poyang_rf.toml -j 8
+--record`` from the Makefile ended at 01:40::
+
+   PASS  electrical   13 of 13 items passed, 320 s
+         slew/func/SS 0 pins over; worst wire16147/A 0.2984 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 1034 s
+   PASS  clocks       16 of 16 items passed, 1465 s
+   PASS  drc          3 of 3 items passed, 1870 s
+   SIGNOFF PASS poyang_rf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks after it (grid-share, bench-figures, abstract) passed, and
+make ended with status 0, since ``short-loop`` stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - route-14
+   * - setup at SS, TT, FF (func)
+     - +17.3, +127.5, +188.4 ps
+     - +16.5, +127.6, +188.4 ps
+   * - hold at SS, TT, FF
+     - +6.3, +10.0, +3.3 ps
+     - +6.3, +10.0, +3.3 ps
+   * - recovery at SS
+     - +21.3 ps
+     - +20.4 ps
+   * - port skew at SS, TT, FF
+     - 31.5, 29.7, 30.5 ps
+     - 31.5, 29.7, 30.4 ps
+   * - max slew at SS
+     - 349.5 ps (``net16388``)
+     - 298.4 ps (``wire16147/A``)
+   * - clock-pin slew at TT; clock skew
+     - 34.0 ps; 111.3 ps
+     - 34.0 ps; 111.3 ps
+   * - static IR drop, VDD and VSS
+     - 2.87% and 2.81%
+     - 2.87% and 2.81%
+   * - cell area; placed cells
+     - 8,772.4 um2; 52,995
+     - 8,772.7 um2; 52,996
+   * - wire length
+     - 1,217,971 um
+     - 1,217,884 um
+   * - router markers; DRC deck markers judged; LVS shorts
+     - 0; 0; 0
+     - 0; 0; 0
+
+The record that ``--record`` wrote (``runs/signoff.csv``) was taken as the
+project's record at commit d00df2d. The setup path at SS is an issue-port
+input (``iss_op[34]`` into ``u_issue.slot_0[10]``), +16.5 ps.

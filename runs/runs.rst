@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12`` and ``route-13``.
-Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12`` and ``route-13``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12``, ``route-13`` and ``route-14``.
+Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12``, ``route-13`` and ``route-14``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -172,3 +172,13 @@ deck's count.
      - 0 (router, after the fix stage), 0 (deck)
      - 8,772 (sign-off)
      - route-13.rst
+   * - ``route-14``
+     - route-13 through the fix stage, d2570ca from the slew stage (same folder)
+     - GDS, views and a whole sign-off verdict with ``--record`` (SIGNOFF PASS; own check ``short-loop`` fails, listed)
+     - +16.5
+     - 0
+     - +3.3
+     - 0
+     - 0 (router, after the slew stage), 0 (deck)
+     - 8,773 (sign-off)
+     - route-14.rst
