@@ -11,18 +11,23 @@ removed, closed at 1.0 GHz, and the chip places it 80 times.
 
 The behaviour at the ports is defined in the Interface specification and the
 structure behind it in the Implementation plan. These notes give what the
-chip team needs on top of them. Figures come from run route-11 (a ``make
-signoff`` from an empty build folder, recorded in the run record of
-route-11) unless another run is named. The block is not signed off: its
-sign-off has one open item, two router markers (see What was not
-checked).
+chip team needs on top of them. Figures come from run route-14 unless
+another run is named. Route-14 is run route-13 (a ``make signoff`` from an
+empty build folder) carried on from its fix stage through a slew stage, the
+final stage, GDS, the project's own checks, the hand-off views and the
+sign-off. Both runs have run records. The stages up to the fix stage stood
+unchanged in route-14, so their figures are route-14's too. Release 1.1
+(tag ``v1.1``) is route-14, and release 1.0 (tag ``v1.0``) was route-11.
+The sign-off of route-14 ended SIGNOFF PASS, but the block is not signed
+off in full, because one of the project's own checks fails (see What was
+not checked).
 
 Hand-off views
 --------------
 
 ``make signoff`` builds the hand-off views into ``build/views/``. It runs
 ``make views`` after the flow and the project's own checks and before the
-sign-off, and route-11 built its views this way. To build the views from the
+sign-off, and route-14 built its views this way. To build the views from the
 sources::
 
     make signoff
@@ -83,7 +88,7 @@ with a warning, so the chip's technology LEF needs an OVERLAP layer to see
 the L.
 
 ``make signoff`` runs the project's own check of the abstract after the
-sign-off (``make own-abstract``). In route-11 it ran that way on route-11's
+sign-off (``make own-abstract``). In route-14 it ran that way on route-14's
 views and passed. It found every port with the routed name, layer and rectangle,
 signal pins on M4 or M5 and supply pins on M7, each of the 56 bumps on an
 M7 pin of its net, the OVERLAP geometry covering the L, each routing layer
@@ -160,15 +165,18 @@ Dispatch and write-back
 All dispatch and write-back pins are on M5 on the bottom edge. The control
 pins sit at the west end, at a pitch of 0.144 um, under the west arm. The
 operand and write-back data lie in lane order under the macros that store
-each lane. Lane L's 128 pins run at a pitch of 0.144 um from x = 16.620 +
-22.875 L um, bit by bit, with the four pins of each bit in the order
-``dsp_src_a``, ``dsp_src_b``, ``dsp_src_c``, ``wb_data`` (lane 0 spans x
-16.620 to 34.908, lane 15 x 359.724 to 378.012). Bit 32L + k of each bus is
-the k-th bit of lane L. These positions are release 1.0's (route-11). The
-floorplan after it (channel 25.012 um, field at x = 14.372 um) starts lane
-L at 16.595 + 22.878 L um before the move to the track: in route-12, 864
-of the 2,835 port pins lay one M5 track (48 nm) east or west of these,
-none further.
+each lane. Lane L's 128 pins run at a pitch of 0.144 um, bit by bit, with
+the four pins of each bit in the order ``dsp_src_a``, ``dsp_src_b``,
+``dsp_src_c``, ``wb_data``. The first pin of lane L lies on the M5 track
+nearest to x = 16.595 + 22.878 L um (lane 0 spans x 16.572 to 34.860, lane
+15 x 359.772 to 378.060). Bit 32L + k of each bus is the k-th bit of lane
+L. These positions are release 1.1's (route-14), on the floorplan that
+followed release 1.0 (channel 25.012 um, macro field at x = 14.372 um).
+Release 1.0 (route-11) started lane L at 16.620 + 22.875 L um before the
+move to the track. From route-12 on, 864 of the 2,835 port pins lie one M5
+track (48 nm) east or west of release 1.0's, none further. The pins on the
+left edge, those on the notch's side edge and the control pins at the west
+end of the bottom edge did not move.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +215,7 @@ none further.
      - out
      - 512 each
      - 450
-     - in the lane slices, 16.620 to 378.012
+     - in the lane slices, 16.572 to 378.060
    * - ``wb_valid``
      - in
      - 1
@@ -227,7 +235,7 @@ none further.
      - in
      - 512
      - 550
-     - in the lane slices, 16.620 to 378.012
+     - in the lane slices, 16.572 to 378.060
 
 The write-back port has no ready signal. Its inputs are sampled at every
 edge at which the port is open (see Resets).
@@ -240,9 +248,10 @@ in the notch reaches them directly. Lanes 0 to 7 of ``lr_data`` and the
 control pins are on M4 on the notch's side edge (pins span x 101.5 to 101.8
 um), at a pitch of 0.336 um, lane 0 lowest. Lanes 8 to 15 are on M5 on the
 notch's bottom edge (pins span y 146.7 to 147.0 um), above the macros that
-store them. Lane L's 32 pins run at a pitch of 0.48 um from x = 201.180 +
-22.875 (L - 8) um (lane 8 spans x 201.180 to 216.060, lane 15 x 361.260 to
-376.140).
+store them. Lane L's 32 pins run at a pitch of 0.48 um from the M5 track
+nearest to x = 201.155 + 22.878 (L - 8) um (lane 8 spans x 201.132 to
+216.012, lane 15 x 361.308 to 376.188). Release 1.0's positions differ by
+one M5 track in some lanes, as on the bottom edge.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +273,7 @@ store them. Lane L's 32 pins run at a pitch of 0.48 um from x = 201.180 +
      - 256
      - 350
      - notch bottom, M5
-     - x 201.180 to 376.140, by lane
+     - x 201.132 to 376.188, by lane
    * - ``lr_valid``
      - in
      - 1
@@ -459,7 +468,7 @@ Clocks
      - the APB slave and the ``pclk`` side of the crossing
 
 The insertion delay of each clock is given as the mean arrival at its
-registers. All figures below are from route-11.
+registers. All figures below are from route-14.
 
 .. list-table::
    :header-rows: 1
@@ -469,26 +478,26 @@ registers. All figures below are from route-11.
      - ``clk``, timing model
      - ``pclk``, sign-off
    * - SS
-     - 464.9 ps
-     - 435 ps
-     - 71.5 ps
+     - 447.1 ps
+     - 415 ps
+     - 77.8 ps
    * - TT
-     - 364.6 ps
-     - 347 ps
-     - 54.7 ps
+     - 346.8 ps
+     - 328 ps
+     - 60.1 ps
    * - FF
-     - 307.6 ps
-     - 297 ps
-     - 45.0 ps
+     - 290.4 ps
+     - 279 ps
+     - 50.0 ps
 
 The sign-off's mean is the one that the port budgets and the port skew
 count from. The timing-model column is the mean that each model's session
 of ``make views`` prints for its corner. On placement estimates the clock
-tree stage read 280 ps at FF (44 to 305 ps over 9,134 clock pins).
+tree stage read 277 ps at FF (47 to 307 ps over 9,134 clock pins).
 
 The clock-to-output arcs of the Liberty models hold the insertion delay. In
-route-11 the ``clk`` arcs run from 527 ps (``iss_busy[0]``) to 803 ps
-(``scan_out[6]``) at SS, 409 to 607 ps at TT and 341 to 498 ps at FF, as the
+route-14 the ``clk`` arcs run from 509 ps (``iss_ready``) to 850 ps
+(``scan_out[5]``) at SS, 387 to 654 ps at TT and 318 to 543 ps at FF, as the
 model sessions print them.
 
 Because the budgets count from the mean arrival at the block's registers,
@@ -497,31 +506,32 @@ each port see the edge when the block's registers do. The ``clk`` pin is
 then a sink that needs the clock early by the insertion delay above, at
 every corner, and the same holds for ``pclk``. Around that mean the block
 holds every register on a port path of ``clk`` (3,433 registers in
-route-11, those of the functional ports and the first and last flop of each
+route-14, those of the functional ports and the first and last flop of each
 chain) within 50 ps at every corner. The clock tree stage balances these
-registers to 35 ps about the mean on its own estimate, and in route-11 it
-left them between -35.0 and +32.2 ps. The final stage read -43.8 to
-+41.3 ps at SS on its own extraction.
+registers to 35 ps about the mean on its own estimate, and in route-14 it
+left them between -34.7 and +35.8 ps. The fix stage balances them again on
+the routed extraction, and the final stage read -34.7 to +35.5 ps at SS on
+its own extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - port skew, route-11 sign-off
+     - port skew, route-14 sign-off
      - widest register
    * - SS
-     - 39.5 ps
-     - ``u_write_path.lr_slot_data_0[222]``, early
+     - 31.5 ps
+     - ``u_dispatch.g_slice[15].src_c[14]``, late
    * - TT
-     - 32.2 ps
-     - ``u_dispatch.g_slice[0].src_b[14]``, late
+     - 29.7 ps
+     - ``u_dispatch.g_slice[15].src_c[14]``, late
    * - FF
-     - 29.0 ps
-     - ``u_dispatch.g_slice[0].src_a[2]``, late
+     - 30.4 ps
+     - ``u_dispatch.g_slice[0].src_c[4]``, late
 
 No register is over 50 ps at any corner. In route-8 one register was
-52.0 ps early at SS. The ``pclk`` port registers (44 of them) lie within
-about 1 ps of their mean at every corner.
+52.0 ps early at SS. The ``pclk`` port registers (45 of them) lie within
+3.2 ps of their mean at every corner.
 
 ``pclk`` is asynchronous to ``clk``, and the top needs no relation between
 them. ``pclk`` may stop between APB transfers, and must run through each
@@ -695,22 +705,23 @@ The block has full scan of both domains in 17 chains, chains 0 to 15 on
 ``clk`` and chain 16 on ``pclk``, each from ``scan_in[i]`` to
 ``scan_out[i]``. No chain may hold more than 700 flops, and the flow stops if
 one does. The eight reset synchronizer flops (four in each domain) stay out
-of the chains. In route-11 (as in route-9) the chains hold 8,950 flops. Chains 0 to 13 take
-the 8,101 ``clk`` flops below the notch, chains 14 and 15 the 766 ``clk``
-flops of the west arm above it, and chain 16 the 83 ``pclk`` flops.
+of the chains. In route-14 the chains hold 8,950 flops. Chains 0 to 13
+take the 8,032 ``clk`` flops below the notch, chains 14 and 15 the 835
+``clk`` flops of the west arm above it, and chain 16 the 83 ``pclk``
+flops.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - part of the block
-     - flops per chain, route-11
+     - flops per chain, route-14
    * - 0 to 13
      - below the notch
-     - 578, 587, 599, 578, 576, 576, 576, 576, 576, 564, 579, 579, 578, 579
+     - 604, 559, 571, 576, 576, 576, 576, 576, 578, 545, 573, 586, 562, 574
    * - 14, 15
      - west arm, above the notch
-     - 396, 370
+     - 417, 418
    * - 16 (``pclk``)
      - APB slave and the ``pclk`` side of the crossing
      - 83
@@ -724,8 +735,8 @@ inverts. A chain's output is its input delayed by its length in shift cycles,
 inverted when the chain holds an odd number of inversions. The project's
 ``scan_shift`` check, run by ``make signoff``, traces each chain in the routed
 netlist, counts its flops and inversions, and shifts a random pattern through
-it in simulation. In route-11 every bit came out equal to the bit shifted in,
-after its chain's inversions, on all 17 chains.
+it in simulation. In route-14 every bit came out equal to the bit shifted
+in, after its chain's inversions, on all 17 chains.
 
 Protocol:
 
@@ -768,9 +779,9 @@ routing on every layer, so nothing of ours lies in it.
 
 The final stage writes the DEF's die area as the six corners of the L, so
 that the GDS boundary is the L too, and the abstract's OVERLAP geometry
-draws the L. Route-11 is the first full run with that: its final stage
-printed the die area ( 0 0 ) ( 394800 0 ) ( 394800 147000 ) ( 101800
-147000 ) ( 101800 246700 ) ( 0 246700 ).
+draws the L. Route-11 was the first full run with that. Route-14's final
+stage printed the die area ( 0 0 ) ( 394800 0 ) ( 394800 147000 )
+( 101800 147000 ) ( 101800 246700 ) ( 0 246700 ).
 
 The load/store unit abuts both notch edges and may draw its own shapes up to
 the boundary. To keep the spacing that the kit asks beside a wide shape
@@ -785,12 +796,14 @@ side. The placement rows stop 1.08 um short of both edges, so no cell lies
 within 1.08 um of them, and the grid stage fails if a grid shape reaches
 into the band or the notch.
 
-Route-9 is the first run with the band in its database. The floorplan stage
-drew it as 14 shapes, and the pin stage opened it at 267 pins on M4 and 256
-pins on M5. Route-8's last router marker, an M6 wire end 61 nm from the
-notch's obstruction, did not come back, in route-9 or in route-11. The two
-markers left in route-11 lie on a macro's pin edge in the lower macro row,
-110 um below the notch (see What was not checked).
+Route-9 was the first run with the band in its database. In route-14 the
+floorplan stage drew it as 14 shapes, and the pin stage opened it at 267
+pins on M4 and 256 pins on M5. Route-8's last router marker, an M6 wire end
+61 nm from the notch's obstruction, did not come back in route-9, route-11
+or route-14. The two markers that release 1.0 (route-11) left open lay on a
+macro's pin edge in the lower macro row, 110 um below the notch. The
+floorplan has since put every macro pin edge 13 or 15 nm from the nearest
+M3 track outside it, and route-14 ended with no router marker.
 
 The pins on the notch edges are the load-return pins listed under Load
 return. ``lr_data[255:0]`` and the load-return control are on M4 on the
@@ -829,7 +842,7 @@ that every bump lands on an M7 strap of its own net. Over the L that gives
 
    * - figure
      - limit
-     - route-11
+     - route-14
    * - grid share of the M6 tracks, over the core
      - below 50%
      - 24.0% (24.0% over the macro field)
@@ -838,13 +851,13 @@ that every bump lands on an M7 strap of its own net. Over the L that gives
      - 12.7% (12.6% over the macro field)
    * - static IR drop, VDD
      - 3%
-     - 2.89% (20.2 mV)
+     - 2.87% (20.1 mV)
    * - static IR drop, VSS
      - 3%
-     - 2.80% (19.6 mV)
+     - 2.81% (19.7 mV)
    * - power at TT
      - (report)
-     - 131.6 mW (macros 95.1 mW)
+     - 132.1 mW (macros 95.2 mW)
 
 The limit is 3% static drop per rail, with 3 mW per macro at full access.
 The sign-off computes it in the ``func`` mode on its simulated workload,
@@ -861,21 +874,26 @@ What was not checked
   early, 1.10 late) in place of real corner views. The kit has no simulation
   model of it, so the project keeps its own with the pins of the kit's LEF,
   and the macro has no layout, so its cells are empty in the GDS.
-- The sign-off of route-11 ended SIGNOFF OPEN: 26 checks passed, and
-  routing stayed open on its row in the open items, with two router
-  markers, M2 spacings between the obstruction of macro
-  ``g_bank[3].u_bank.u_sram_hi`` and its read-data nets ``rdata[205]`` and
-  ``rdata[215]`` at x = 347.14 um, on the macro's pin edge in the lower
-  macro row. The GDS was streamed from that database, and its two places
-  break the router's M2 spacing rule; the DRC deck, on its 200 windows,
-  found no marker.
-- The margins are thin. In route-11 the sign-off read setup +10.8 ps and
-  reset recovery +6.2 ps at SS, and hold +1.4 ps at SS, +14.6 ps at TT and
-  +4.3 ps at FF. The Implementation plan (Margins) compares them with the
-  flow's own figures. Route-11 is the first full run with the flow's ECO,
+- The sign-off of route-14 ended SIGNOFF PASS. 27 checks passed, and
+  lock, frozen, antenna, rebuilt, levels, faults and record did not apply.
+  The block is still not signed off in full, because the project's own
+  check ``short-loop`` fails and is listed as the one open item. On the
+  sustained workload's loop of 8 instructions the block reaches 87%
+  dispatch rate and 88% load-return rate, against at least 90%. The loop
+  of 16, which the sign-off's bench runs, gives 92% and 93%. No design
+  change has been made for it.
+- The margins are thin. In route-14 the sign-off read setup +16.5 ps and
+  reset recovery +20.4 ps at SS, and hold +6.3 ps at SS, +10.0 ps at TT and
+  +3.3 ps at FF. The Implementation plan (Margins) compares them with the
+  flow's own figures. Route-11 was the first full run with the flow's ECO,
   fix and final sessions reading the SDC after their parasitics, the fix
   stage's mending of the reset synchronizers, one register delay stage
   fewer behind the macro spine, and the DEF's die area written as the L.
+  Route-14 is the first with the slew stage, which put an SLVT BUFx12f
+  repeater on ``net16388``, whose far loads still read over 310 ps at SS
+  after the fix stage. The output ``dsp_info[19]`` reads 352 ps of slew at
+  SS on the flow's extraction and passes the sign-off's 320 ps limit with
+  the sign-off's port load. The slew stage leaves ports to the top.
 - Route-7 and route-8 agreed on every figure up to the clock tree and then
   parted at global route. We traced this to the placement stage's
   mirroring pass. It broke ties between equal wire lengths in the order
@@ -887,16 +905,18 @@ What was not checked
   route-9's own database of the stage before, and each wrote the same DEF
   as the run. The stages before placement were not run twice in route-9
   (they had repeated on route-8's netlist), and detailed route, the ECO,
-  the fix stage and the final stage were not run twice at all. Route-11's
-  stages were not run twice; its tree stage printed the same figures as
-  route-10's and as a trial of the same script on route-9's database.
-- DRC ran on 200 of the deck's 1,000 windows, and the 152,904 markers in
-  16 rules that stock blocks break too are not judged (route-11). LVS checks
+  the fix stage and the final stage were not run twice at all. Route-14's
+  stages were not run twice either. A trial of the slew stage's two
+  sessions on a copy of route-13's fix database read the same setup at SS
+  and hold at FF on the flow's extraction (+9.4 and +4.3 ps) as route-14's
+  final stage.
+- DRC ran on 200 of the deck's 1,000 windows, and the 155,176 markers in
+  16 rules that stock blocks break too are not judged (route-14). LVS checks
   connectivity only. The antenna check does not apply, because the kit
   has no antenna rules.
 - The IR figure is static only, with ideal sources at the bumps. No dynamic
   analysis was run.
-- Route-11's views were built by ``make signoff``, and the own check of the
+- Route-14's views were built by ``make signoff``, and the own check of the
   abstract passed on them (see Hand-off views). No check of the sign-off
   judges the views. The timing models and the SDC files were not compared
   with the sign-off's timing, apart from the insertion delay that each
