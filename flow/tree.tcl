@@ -376,9 +376,9 @@ foreach column $columns {
 # 60 ps. Early macros also launch early into the collectors, which would
 # otherwise need hold buffers there.
 #
-# A stage adds about 13 ps at the fast corner. Run route-12 stood at 58 ps
-# after two stages, and the third raised the hold buffers to 8,078 (route-11
-# had 6,965). So a lead short by at most 15 ps is first met by swapping the
+# A stage adds about 13 ps at the fast corner and 26 ps at the slow one to
+# every register's clock. Run route-12 took a third stage for a lead of 58
+# ps. So a lead short by at most 15 ps is first met by swapping the
 # macro spine's buffers to their SLVT twins, which share outline and pins,
 # and a stage follows only if that is not enough.
 set register_loads {}

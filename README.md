@@ -33,6 +33,10 @@ ran with (the Makefile gained the slew stage and the `short-loop` check after ro
 Release 1.0 (tag `v1.0`, run `route-11`) ended SIGNOFF OPEN on two router
 markers at a macro pin edge.
 
+After the tag, one comment in `flow/tree.tcl` was corrected (the reason
+for the macro spine's SLVT swap), so a `make` at a later commit runs the
+tree stage and the stages after it again, with the same commands.
+
 ## Since release 1.0
 
 - 6ca55f1, floorplan: every macro pin edge 13 or 15 nm from the nearest
@@ -90,10 +94,9 @@ plan):
 | max slew at SS (at most 320 ps) | in its record | 310.1 ps | within the limit | 298.4 ps | the fix stage's swaps and sizes to 300 ps, the slew stage's repeaters over 310 ps (Margins) |
 
 Continuous integration (`.ci/run`, empty HOME, in a clean clone) passed
-on commit a4c5b14 in 830 s and on 6efe72e in 870 s, each held to 7 of the
-15 cores beside a flow run; alone on the machine it had taken 21 minutes
-(1,266 s) on 73f1dbc, and on the machine used for route-13 and route-14
-it was not run alone. Commits after 6efe72e change the flow after global placement, the documents and the records, none of which CI runs.
+on commit ec26e60, the release, in 11 minutes (684 s) alone on the
+machine, within the aim of 20 minutes. Beside a flow run, held to 7 of
+the 15 cores, it had passed on a4c5b14 in 830 s and on 6efe72e in 870 s.
 
 RTL freeze: the RTL was frozen at commit 28cc5c8, and the outline is fixed
 (the 394.8 x 246.7 um box of the L). One RTL change has been made since,
@@ -196,8 +199,6 @@ Other weaknesses:
   where the router then stalled in the band's crossbar for 36 minutes a
   pass (route-14's record); the crossbar is the place where the route
   stage leaves its last markers.
-- Continuous integration aims at 20 minutes; it took 21 minutes (1,266 s)
-  alone on 73f1dbc, and 830 to 870 s beside a flow run on this machine.
 - Mutants pass their bars. The control survivor is mutant 97:
   `u_cdc.request` inverted in `request & acknowledge_p`, in the logic of
   `u_cdc.answered` (rtl/rf_cdc.v). By reasoning, not by a run: it raises
