@@ -21,7 +21,7 @@ export PYTHON_EXE ?= python3
 OPENROAD = openroad -no_splash -threads $(STAGE_THREADS) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: platform synth floorplan place clock_main tree cts grt route eco fix slew final gds picture congestion views check-floorplan FORCE
+.PHONY: platform synth floorplan place clock_main tree cts grt route eco fix slew hold final gds picture congestion views check-floorplan FORCE
 .SECONDARY:
 
 platform: $(PLATFORM_DIR)/removed.txt
@@ -36,6 +36,7 @@ route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 fix: $(FLOW_DIR)/fix.odb
 slew: $(FLOW_DIR)/slew.odb
+hold: $(FLOW_DIR)/hold.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/final.png
@@ -113,7 +114,9 @@ $(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/eco.odb flow/fix.tcl flow/fix_route.tcl flow/
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/slew.stamp: $(FLOW_DIR)/fix.odb flow/slew.tcl flow/slew_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/slew.odb flow/final.tcl flow/port_skew.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/hold.stamp: $(FLOW_DIR)/slew.odb flow/hold.tcl flow/hold_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/hold.odb flow/final.tcl flow/port_skew.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 
 $(addprefix $(FLOW_DIR)/,floorplan.odb scan.odb pins.odb pdn.odb global_place.odb): STAGE_THREADS = $(EARLY_THREADS)
@@ -148,6 +151,31 @@ $(FLOW_DIR)/slew.odb: $(FLOW_DIR)/slew.stamp
 	$(OPENROAD) flow/slew.tcl > $(FLOW_DIR)/slew.log 2>&1 || { tail -20 $(FLOW_DIR)/slew.log; exit 1; }
 	$(OPENROAD) flow/slew_route.tcl > $(FLOW_DIR)/slew_route.log 2>&1 || { tail -20 $(FLOW_DIR)/slew_route.log; exit 1; }
 	grep -hE "^(slew|eco): " $(FLOW_DIR)/slew.log $(FLOW_DIR)/slew_route.log | cut -c1-300
+
+# The hold stage runs in rounds of two sessions: flow/hold.tcl mends the
+# endpoints under its margin and takes the wires off the changed nets,
+# flow/hold_route.tcl routes them (again on DRT-1231, as in the fix stage)
+# and counts what is left. A round that finds nothing to mend writes
+# hold.odb unchanged and ends the stage; after three rounds it ends anyway.
+$(FLOW_DIR)/hold.odb: $(FLOW_DIR)/hold.stamp
+	rm -f $(FLOW_DIR)/hold_unroute.txt $(FLOW_DIR)/hold_eco.odb $(FLOW_DIR)/hold_round*.log $(FLOW_DIR)/hold_route*.log
+	@for round in 1 2 3; do \
+		if ! HOLD_ROUND=$$round $(OPENROAD) flow/hold.tcl > $(FLOW_DIR)/hold_round$$round.log 2>&1; then \
+			tail -20 $(FLOW_DIR)/hold_round$$round.log; exit 1; fi; \
+		if [ ! -f $(FLOW_DIR)/hold_eco.odb ]; then break; fi; \
+		rm -f $(FLOW_DIR)/hold_unroute.txt; \
+		for try in 1 2 3 4 5; do \
+			log=$(FLOW_DIR)/hold_route$$round.log; \
+			if HOLD_ROUND=$$round HOLD_LOG=$$log $(OPENROAD) flow/hold_route.tcl > $$log 2>&1; then break; fi; \
+			cp $$log $(FLOW_DIR)/hold_route$${round}_try$$try.log; \
+			if [ $$try = 5 ] || ! grep -q "^hold: pin without access point" $$log; then \
+				tail -20 $$log; exit 1; fi; \
+			grep "^hold: pin without access point" $$log; \
+		done; \
+		rm -f $(FLOW_DIR)/hold_eco.odb; \
+		if grep -q "^hold: round $$round: 0 endpoint checks" $(FLOW_DIR)/hold_route$$round.log; then break; fi; \
+	done
+	grep -hE "^(hold|eco): " $$(ls $(FLOW_DIR)/hold_round*.log $(FLOW_DIR)/hold_route*.log | grep -v _try | sort -V) | cut -c1-300
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 	$(OPENROAD) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }

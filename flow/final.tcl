@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
-# The slew stage's database carries the built tree like the stages before it.
-lappend built_stages slew
-read_layout slew
+# The hold stage's database carries the built tree like the stages before it.
+lappend built_stages hold
+read_layout hold
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports
