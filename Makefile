@@ -8,6 +8,7 @@ PLATFORM_DIR := build/platform/asap7_7m
 RTL ?= $(sort $(wildcard rtl/*.v))
 
 export FLOW_DIR
+export KIT_DIR
 export PLATFORM_DIR := $(abspath $(PLATFORM_DIR))
 
 # Thread counts are pinned, since a stage's result can depend on them.
@@ -114,7 +115,8 @@ $(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/eco.odb flow/fix.tcl flow/fix_route.tcl flow/
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/slew.stamp: $(FLOW_DIR)/fix.odb flow/slew.tcl flow/slew_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
-$(FLOW_DIR)/hold.stamp: $(FLOW_DIR)/slew.odb flow/hold.tcl flow/hold_route.tcl flow/eco_common.tcl $(STAGE_COMMON) FORCE
+$(FLOW_DIR)/hold.stamp: $(FLOW_DIR)/slew.odb flow/hold_extract.tcl flow/hold.tcl flow/hold_route.tcl flow/eco_common.tcl \
+		$(KIT_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/hold.odb flow/final.tcl flow/port_skew.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(THREADS))
@@ -152,13 +154,15 @@ $(FLOW_DIR)/slew.odb: $(FLOW_DIR)/slew.stamp
 	$(OPENROAD) flow/slew_route.tcl > $(FLOW_DIR)/slew_route.log 2>&1 || { tail -20 $(FLOW_DIR)/slew_route.log; exit 1; }
 	grep -hE "^(slew|eco): " $(FLOW_DIR)/slew.log $(FLOW_DIR)/slew_route.log | cut -c1-300
 
-# The hold stage runs in rounds of two sessions: flow/hold.tcl mends the
+# The hold stage extracts the slew stage's database with the kit's rules
+# (flow/hold_extract.tcl) and then runs in rounds of two sessions: flow/hold.tcl mends the
 # endpoints under its margin and takes the wires off the changed nets,
 # flow/hold_route.tcl routes them (again on DRT-1231, as in the fix stage)
 # and counts what is left. A round that finds nothing to mend writes
 # hold.odb unchanged and ends the stage; after three rounds it ends anyway.
 $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/hold.stamp
 	rm -f $(FLOW_DIR)/hold_unroute.txt $(FLOW_DIR)/hold_eco.odb $(FLOW_DIR)/hold_round*.log $(FLOW_DIR)/hold_route*.log
+	$(OPENROAD) flow/hold_extract.tcl > $(FLOW_DIR)/hold_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_extract.log; exit 1; }
 	@for round in 1 2 3; do \
 		if ! HOLD_ROUND=$$round $(OPENROAD) flow/hold.tcl > $(FLOW_DIR)/hold_round$$round.log 2>&1; then \
 			tail -20 $(FLOW_DIR)/hold_round$$round.log; exit 1; fi; \

@@ -6,8 +6,8 @@ source [file dirname [info script]]/eco_common.tcl
 # The fix stage repairs hold on the ECO stage's extraction, before its own
 # router takes the changed nets again, and the slew stage's repeaters come
 # after it; neither times hold once its wires are in. This stage times the
-# database that the final stage takes, on its own extraction, at both
-# corners. When an endpoint is under the floor of 6 ps, the round mends
+# database that the final stage takes at both corners, on an extraction
+# with the kit's rules, which the sign-off reads (flow/hold_extract.tcl). When an endpoint is under the floor of 6 ps, the round mends
 # every endpoint under the margin of 9 ps, as the fix stage does: first
 # the launching or capturing register's RVT twin, where that alone clears
 # the endpoint without pushing another under the margin or setup under its
@@ -23,8 +23,8 @@ source [file dirname [info script]]/eco_common.tcl
 # Routing the changed nets again moves the mended endpoints by up to 2 ps:
 # a trial of one round on run route-15's ECO database mended 465 endpoints
 # to 7 ps and left 30 of them between 5.4 and 7.0 ps once routed. The
-# floor leaves room for the sign-off reading hold up to 2.5 ps worse than
-# the flow's extraction (implementation plan, Margins).
+# floor leaves room for what the flow's session and the sign-off's still
+# time differently (implementation plan, Margins).
 set hold_floor 6
 set hold_margin 9
 set setup_margin 5
@@ -37,8 +37,11 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
+# round 1: the slew database as flow/hold_extract.tcl extracted it with the
+# kit's rules; later rounds: the extraction of flow/hold_route.tcl
+set spef [expr {$round == 1 ? "$flow_dir/slew_kit.spef" : "$flow_dir/hold.spef"}]
 define_process_corner -ext_model_index 0 X
-constrain_on_parasitics $flow_dir/$from.spef
+constrain_on_parasitics $spef
 set before [summary "hold round $round, routed"]
 set state [snapshot]
 set old_insts [dict create]
@@ -101,8 +104,10 @@ foreach end $under {
 puts "hold: round $round: [llength $under] endpoints under the floor of $hold_floor ps"
 if {[llength $under] == 0} {
     write_stage hold
-    file copy -force $flow_dir/$from.spef $flow_dir/hold.spef.tmp
-    file rename -force $flow_dir/hold.spef.tmp $flow_dir/hold.spef
+    if {$spef ne "$flow_dir/hold.spef"} {
+        file copy -force $spef $flow_dir/hold.spef.tmp
+        file rename -force $flow_dir/hold.spef.tmp $flow_dir/hold.spef
+    }
     set out [open $reports/hold_round$round.txt w]
     puts $out [join [concat $before [list "nothing under the floor of $hold_floor ps: no change"]] "\n"]
     close $out

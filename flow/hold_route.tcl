@@ -59,9 +59,9 @@ if {![design_is_routed]} {
 # written before extraction, which drops the router's patches
 write_stage hold
 
-# RESULT ON THE FLOW'S EXTRACTION
+# RESULT ON THE KIT'S EXTRACTION RULES, as in flow/hold_extract.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $flow_dir/hold.spef
 constrain_on_parasitics $flow_dir/hold.spef
 set after [summary "hold round $round, routed again"]
