@@ -11,8 +11,10 @@ removed, closed at 1.0 GHz, and the chip places it 80 times.
 
 The behaviour at the ports is defined in the Interface specification and the
 structure behind it in the Implementation plan. These notes give what the
-chip team needs on top of them. Figures come from run route-14 unless
-another run is named. Route-14 is run route-13 (a ``make signoff`` from an
+chip team needs on top of them. Figures come from run route-14, release
+1.1, unless another run is named; the current commit differs from the
+release by a hold stage in the flow, and its figures are run route-17's
+(see Since release 1.1). Route-14 is run route-13 (a ``make signoff`` from an
 empty build folder) carried on from its fix stage through a slew stage, the
 final stage, GDS, the project's own checks, the hand-off views and the
 sign-off. Both runs have run records. The stages up to the fix stage stood
@@ -21,6 +23,49 @@ unchanged in route-14, so their figures are route-14's too. Release 1.1
 The sign-off of route-14 ended SIGNOFF PASS, but the block is not signed
 off in full, because one of the project's own checks fails (see What was
 not checked).
+
+Since release 1.1
+-----------------
+
+The flow has a hold stage after the slew stage: it times hold last, on
+the routed database extracted with the kit's extraction rules, which the
+sign-off reads, and when an endpoint is under 6 ps it mends every
+endpoint under 9 ps by register threshold swaps and delay cells
+(Implementation plan, Margins). Run route-17 is route-15, one ``make
+signoff`` from an empty build folder at f15eed0 whose figures equal
+route-14's, carried on from its slew stage with the hold stage. Its
+sign-off ended SIGNOFF PASS. What changed against route-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-14 (release 1.1)
+     - route-17
+   * - hold at SS, TT, FF
+     - +6.3, +10.0, +3.3 ps
+     - +10.9, +10.1, +8.0 ps
+   * - setup at SS; recovery at SS
+     - +16.5 ps; +20.4 ps
+     - +17.4 ps; +21.2 ps
+   * - max slew at SS
+     - 298.4 ps
+     - 308.4 ps
+   * - port skew at SS; clock skew
+     - 31.5 ps; 111.3 ps
+     - 31.4 ps; 111.4 ps
+   * - cell area; placed cells
+     - 8,772.7 um2; 52,996
+     - 8,776.7 um2; 53,052
+   * - wire length
+     - 1,217,884 um
+     - 1,218,000 um
+
+Power (132.1 mW), IR drop (2.87% and 2.81%), clock-pin slew (34.0 ps),
+the views' clock insertion (415, 328 and 279 ps at SS, TT and FF) and
+the bench figures are the same in both. The views of route-17 were built
+by its ``make signoff`` and passed the abstract check; they were not
+compared with route-14's beyond those figures.
 
 Hand-off views
 --------------
@@ -884,8 +929,11 @@ What was not checked
   change has been made for it.
 - The margins are thin. In route-14 the sign-off read setup +16.5 ps and
   reset recovery +20.4 ps at SS, and hold +6.3 ps at SS, +10.0 ps at TT and
-  +3.3 ps at FF. The Implementation plan (Margins) compares them with the
-  flow's own figures. Route-11 was the first full run with the flow's ECO,
+  +3.3 ps at FF; in route-17, with the hold stage, setup +17.4 ps,
+  recovery +21.2 ps, and hold +10.9, +10.1 and +8.0 ps. The Implementation
+  plan (Margins) compares them with the flow's own figures, and shows that
+  the flow's extraction rules, except in the hold stage, differ from the
+  sign-off's. Route-11 was the first full run with the flow's ECO,
   fix and final sessions reading the SDC after their parasitics, the fix
   stage's mending of the reset synchronizers, one register delay stage
   fewer behind the macro spine, and the DEF's die area written as the L.
@@ -909,7 +957,12 @@ What was not checked
   stages were not run twice either. A trial of the slew stage's two
   sessions on a copy of route-13's fix database read the same setup at SS
   and hold at FF on the flow's extraction (+9.4 and +4.3 ps) as route-14's
-  final stage.
+  final stage. Route-15, a clean clone of f15eed0 with an empty build
+  folder, then ran every stage once more and gave route-13's and
+  route-14's figures at each stage and at sign-off. A clean build of the
+  same commit on other machines gave another layout, whose sign-off read
+  -2.9 ps of hold at FF; what differs there was not found, so
+  repeatability across machines is not shown.
 - DRC ran on 200 of the deck's 1,000 windows, and the 155,176 markers in
   16 rules that stock blocks break too are not judged (route-14). LVS checks
   connectivity only. The antenna check does not apply, because the kit

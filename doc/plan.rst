@@ -515,6 +515,13 @@ stage (clock_main after placement, grt after cts), on a database read
 afresh. The project's own Tcl iterates only over lists and over Tcl
 dictionaries, which keep their insertion order, and sets no seed.
 
+Run route-15, a clean clone of f15eed0 with an empty build folder, gave
+route-13's and route-14's figures at every stage and at sign-off. A build
+of the same commit on other machines gave another layout, whose sign-off
+read -2.9 ps of hold at FF on a path that the flow's extraction reads at
++9.9 ps here. So a build repeats on this machine; across machines it was
+not shown, and the cause of that difference was not found.
+
 Margins
 -------
 
@@ -604,6 +611,32 @@ by 4 to 8 ps, and by up to 2 ps on the unsafe side for hold at FF, as in
 route-8. The fix stage's hold margin of 7 ps covers that at FF; at SS the
 sign-off read +1.4 ps because the fix stage's routing took the margin of a
 macro read path that it had just lifted over 7 ps by an RVT swap.
+
+Hold is therefore timed once more, last, on the routed database, and on
+the sign-off's extraction rules. The fix stage mends hold on the ECO
+stage's extraction, and its own router and the slew stage's repeaters come
+after it. The hold stage after the slew stage extracts the database that
+the final stage takes with the kit's ``rcx_patterns.rules``, which the
+sign-off reads, and times both corners; when an endpoint is under 6 ps, it
+mends every endpoint under 9 ps, first by the launching or capturing
+register's RVT twin, then by one delay cell in front of the endpoint,
+routes only the changed nets, and extracts again, in up to three rounds.
+Routing moves a mended endpoint by up to 2 ps.
+
+The other stages extract with the platform's copy of those rules, from
+which the tables of M8 and above were taken out (Power grid), and
+the two disagree: on one scan input's net 10.07 fF against 8.27 fF, and
+that endpoint read +10.6 ps of hold at FF in the flow and +4.7 ps at
+sign-off (run route-16). On route-15's slew database the kit's rules give
+the sign-off's hold figures (+3.3 ps at FF, +6.3 ps at SS) and setup at
+SS 2.2 ps better than the sign-off (+18.7 against +16.5 ps); the
+platform's rules gave +4.3, +5.5 and +9.4 ps. The margins of the ECO and
+fix stages above were measured against the platform's rules.
+
+In run route-17 the hold stage found 73 endpoints under 6 ps on the kit's
+rules, mended 386 under 9 ps (329 RVT swaps, 56 delay cells) in one
+round, and read +8.0 ps at FF and +10.9 ps at SS after its routing; the
+sign-off read the same, +8.0 and +10.9 ps.
 
 Slew reads the other way. In route-13 the fix stage's extraction read
 the four far loads of ``net16388`` at 328 to 361 ps at SS and the

@@ -4,8 +4,8 @@ Runs
 Every run is full size (two collectors, 16 macros). Slacks are at the slow
 corner, with ideal clocks in the placement runs, OpenROAD's global-route
 estimate in ``route-1``, ``route-3`` and ``route-4`` and the sign-off
-command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12``, ``route-13`` and ``route-14``.
-Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12``, ``route-13`` and ``route-14``: the worst of all corners). DRC is
+command's figures in ``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12``, ``route-13``, ``route-14``, ``route-15``, ``route-16`` and ``route-17``.
+Hold is at the fast corner (``route-2``, ``route-4``, ``route-7``, ``route-8``, ``route-9``, ``route-11``, ``route-12``, ``route-13``, ``route-14``, ``route-15``, ``route-16`` and ``route-17``: the worst of all corners). DRC is
 the detailed router's marker count, and in ``route-2`` also the sign-off
 deck's count.
 
@@ -182,3 +182,33 @@ deck's count.
      - 0 (router, after the slew stage), 0 (deck)
      - 8,773 (sign-off)
      - route-14.rst
+   * - ``route-15``
+     - f15eed0 (fresh clone, empty build folder, one uninterrupted make)
+     - GDS, views and a whole sign-off verdict (SIGNOFF PASS; own check ``short-loop`` fails, listed)
+     - +16.5
+     - 0
+     - +3.3
+     - 0
+     - 0 (router, after the slew stage), 0 (deck)
+     - 8,773 (sign-off)
+     - route-15.rst
+   * - ``route-16``
+     - route-15 through the slew stage, 47e215b from the hold stage (same folder)
+     - GDS, views and a whole sign-off verdict (SIGNOFF PASS; own check ``short-loop`` fails, listed)
+     - +16.4
+     - 0
+     - +4.7
+     - 0
+     - 0 (router, after the hold stage), 0 (deck)
+     - 8,776 (sign-off)
+     - route-16.rst
+   * - ``route-17``
+     - route-15 through the slew stage, 2464ade from the hold stage (same folder)
+     - GDS, views and a whole sign-off verdict, then one with ``--record`` (SIGNOFF PASS; own check ``short-loop`` fails, listed)
+     - +17.4
+     - 0
+     - +8.0
+     - 0
+     - 0 (router, after the hold stage), 0 (deck)
+     - 8,777 (sign-off)
+     - route-17.rst
