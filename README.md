@@ -110,9 +110,9 @@ plan):
 | max slew at SS (at most 320 ps) | in its record | 310.1 ps | within the limit | 298.4 ps | 308.4 ps (a scan input) | the fix stage's swaps and sizes to 300 ps, the slew stage's repeaters over 310 ps (Margins) |
 
 Continuous integration (`.ci/run`, empty HOME, in a clean clone) passed
-on commit ec26e60, the release, in 11 minutes (684 s) alone on the
-machine, within the aim of 20 minutes. Beside a flow run, held to 7 of
-the 15 cores, it had passed on a4c5b14 in 830 s and on 6efe72e in 870 s.
+on commit 374a7cb, the commit that brought in route-17's records, in 691
+s alone on the machine, within the aim of 20 minutes; on ec26e60, the
+release, it had passed in 684 s.
 
 RTL freeze: the RTL was frozen at commit 28cc5c8, and the outline is fixed
 (the 394.8 x 246.7 um box of the L). One RTL change has been made since,
